@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, on the requirements and the
+plan alone, by working concrete cases through it. The table keeps each fault
+that was shown with a failing case, the fix that went into the specification,
+and the test or run that covers it. Findings SR-1 to SR-6 come from the second
+review, and KC-1 to KC-4 were found while the specification was written.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A path at lag 37.5 with the ramp shifting 0.5 lag comes out as two
+       peaks at lags 36 and 38, because bins 512 to 1,023 used an unsigned
+       index and got an extra turn
+     - critical
+     - signed bin index; the spectrum step runs k = 512 to 1,023 and then 0 to
+       511 with the accumulator starting at phi - 512 f
+     - model self-test; bench ``ramp`` (fractions 0.5 and 0.25, bit-exact)
+   * - DR-2
+     - 16 symbols with a 10 ppm clock offset and a 1 kHz carrier offset lose
+       14 dB and 28 dB of peak with a ramp fixed over the packet
+     - critical
+     - configured start values and per-symbol steps of delay and phase
+     - bench ``drift`` and ``workload``
+   * - DR-3
+     - Repeating each code element over four samples turns one path into four
+       equal lags
+     - critical
+     - sample 4i carries element i, samples 4i+1 to 4i+3 are zero
+     - bench ``ramp`` (single path at lag 0 gives one peak)
+   * - DR-4
+     - a = 20,000 and b = -20,000 saturate before the halving; one guard bit
+       per stage lets matched inputs overflow; the spectrum product had no
+       halving
+     - high
+     - full-width difference and product, saturation only after the shift,
+       shifts decided from the L1 bound, a shift of 2 at stage 0 when needed,
+       and a spectrum shift of its own
+     - bench ``scaling`` with the three directed vectors and random
+       full-scale symbols, saturation counts compared with the model
+   * - DR-5
+     - A second commit tears the held configuration, two status updates are
+       lost in one toggle, and a toggle's parity after a reset decides a
+       transfer
+     - high
+     - four-phase request and acknowledge both ways, busy until acknowledged,
+       writes dropped while busy, clk-side shadow applied between packets,
+       sticky events where set wins
+     - bench ``commit``, ``reset_compute`` and ``reset_ring``
+   * - DR-6
+     - A compute reset after beat 60 shifts every later CIR by 244 lags; a
+       ring frame cut by a reset is parsed from its middle
+     - high
+     - framing by ``smp_last`` with dropped symbols flagged, resynchronization
+       after reset, a ring header only after an idle cycle
+     - bench ``framing``, ``reset_compute`` and ``reset_ring``
+   * - DR-7
+     - SRAM input hold fails by 0.27 to 0.74 ns at both corners with zero
+       skew
+     - high
+     - SRAM clock pins clocked at least 0.8 ns (slow) and 0.35 ns (fast)
+       before their launch flip-flops
+     - clock tree stage report of SRAM input hold at both corners, with the
+       hold buffer count
+   * - DR-8
+     - ``cir_tready`` held low after lag 99 lets the next packet overwrite lags
+       100 to 507
+     - medium
+     - the first beat of a packet waits for the previous ``cir_tlast``
+     - bench ``backpressure``
+   * - DR-9
+     - Sizing the core from pre-scan area gives 57% at the floorplan instead of
+       53%
+     - medium
+     - core sized from the netlist as placed in the floorplan, scan flip-flops
+       and ties included
+     - floorplan check in CI (53% +- 0.5)
+   * - DR-10
+     - 48 entries would win the nearest-size rule while 16 of them stay unused
+     - medium
+     - only a depth whose schedule uses every entry at full throughput is
+       eligible
+     - trial synthesis counts by depth in the run records
+   * - SR-1
+     - After a compute reset the loader resynchronizes on the next
+       ``smp_last``, so a packet of 8 symbols loses its first one and takes the
+       next packet's first symbol as its eighth, for every later packet
+     - critical
+     - a packet-start flag ``smp_first`` on the sample stream; after reset beats
+       are discarded until it; it cuts an incomplete packet; a dropped symbol
+       still counts and advances delay and phase
+     - bench ``framing`` and ``reset_compute``
+   * - SR-2
+     - The ramp shifts modulo 1,024, so with a 20-chip delay lag 0 takes output
+       1,004, where five code elements meet the wrong samples
+     - high
+     - whole samples of the delay rotate the CIR address modulo 508, only the
+       fraction goes to the ramp, and outputs 4 to 511 are kept
+     - bench ``wrap``; the model reports the modulo-1,024 result beside it
+   * - SR-3
+     - The loader halves at the input after part of the symbol is stored, so
+       one exponent covers two scales
+     - high
+     - every sample is stored unhalved, the first pass's shift is decided
+       from the whole symbol's peak, with a shift of 2 at stage 0 when needed
+     - bench ``scaling`` (100 beats at 30,000 then one at 34,000)
+   * - SR-4
+     - No event starts the code setup, so a packet can run with the old code
+     - high
+     - a packet starts at its first accepted beat; a configuration captured
+       before the engine raises ``smp_ready`` for that beat applies to it, with
+       its setup first; a later one applies to the next packet
+     - bench ``commit``
+   * - SR-5
+     - A ring reset in mid-frame makes the node forward the frame's tail, which
+       the next node parses as a header
+     - high
+     - after a ring reset the node forwards nothing until ``ring_in_valid`` has
+       been low for one cycle
+     - bench ``reset_ring``
+   * - SR-6
+     - An asynchronous ring reset just before the capture edge leaves a mixture
+       of committed and reset bits in the shadow
+     - high
+     - the clk side waits three cycles after the copy and discards it if the
+       synchronized ring reset showed the ring domain in reset
+     - bench ``reset_ring`` (reset in the middle of a commit handshake)
+   * - KC-1
+     - Both copies of the block come from one database, so a fixed ring
+       address would make both answer the same frame
+     - high
+     - hop-count addressing with a done bit, needing no strap
+     - bench ``ring`` (a frame for hop 1 passes unchanged in meaning)
+   * - KC-2
+     - The last inverse pass delivers 16 kept lags in 8 cycles, while two
+       single-port CIR memories complete at most 8 read-modify-writes in that
+       time, so a buffer of eight lags overflows
+     - medium
+     - a deeper accumulator buffer, sized in the accumulator
+     - overflow assertion in the accumulator, live in every bench run
+   * - KC-3
+     - The store pass negates Q, and -32,768 has no positive twin
+     - low
+     - saturating negation, counted in ``SAT_COUNT_FFT``
+     - model and bench ``scaling``
+   * - KC-4
+     - ``block_cycles`` ends inside the block, where a bench at the ports cannot
+       see it
+     - low
+     - ``smp_ready`` or ``cir_tvalid`` rises exactly one cycle after the last lag
+       is written
+     - bench ``workload`` prints the figure from the ports
