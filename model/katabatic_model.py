@@ -1,11 +1,4 @@
-"""Bit-exact reference model of the Katabatic-CIR engine.
-
-The model follows the specification's number rules literally with Python
-integers. A case is a configuration register image and a list of sample
-beats. The engine frames the beats into packets and symbols, runs the code
-setup, the transforms and the accumulation, and returns the CIRs that the
-hardware streams together with the status counters.
-"""
+"""Bit-exact reference model of the Katabatic-CIR engine."""
 
 import math
 import sys
@@ -113,7 +106,7 @@ def shift_and_clamp(z, shift):
     return (real, imag), real_clamped or imag_clamped
 
 
-def butterfly(mode, a, b, w, shift):
+def butterfly(a, b, w, mode, shift):
     """Return out0, out1 and the number of results that clamped."""
     if mode == DIF:
         total = (a[0] + b[0], a[1] + b[1])
@@ -156,7 +149,7 @@ def forward_stage(values, stage, shift):
         if low & half:
             continue
         twiddle = forward_twiddle((low & (half - 1)) << stage)
-        out0, out1, count = butterfly(DIF, values[low], values[low + half], twiddle, shift)
+        out0, out1, count = butterfly(values[low], values[low + half], twiddle, DIF, shift)
         values[low] = out0
         values[low + half] = out1
         saturations += count
@@ -170,7 +163,7 @@ def inverse_stage(values, stage, shift):
         if low & half:
             continue
         twiddle = inverse_twiddle((low & (half - 1)) << (9 - stage))
-        out0, out1, count = butterfly(DIT, values[low], values[low + half], twiddle, shift)
+        out0, out1, count = butterfly(values[low], values[low + half], twiddle, DIT, shift)
         values[low] = out0
         values[low + half] = out1
         saturations += count
@@ -218,7 +211,7 @@ class Config:
     irq_enable: int = 0
     code: list = field(default_factory=lambda: [0] * CODE_LENGTH)
 
-    def image(self):
+    def image(self, zero_bits=0b00):
         """Register image of addresses 0x00 to 0x3F."""
         registers = [0] * 64
         registers[0x04] = self.irq_enable & 0x3F
@@ -230,7 +223,7 @@ class Config:
         put_field(registers, 0x0F, 2, self.phase_start & PHASE_MASK)
         put_field(registers, 0x11, 2, self.phase_step & PHASE_MASK)
         for index, element in enumerate(self.code):
-            bits = {0: 0b00, 1: 0b01, -1: 0b11}[element]
+            bits = {0: zero_bits, 1: 0b01, -1: 0b11}[element]
             registers[0x20 + index // 4] |= bits << (2 * (index % 4))
         return registers
 
@@ -353,8 +346,8 @@ def spectrum_step(values, code, spectrum_shift, fraction, phase):
         position = bitrev(k)
         angle = ((theta + (1 << 13)) >> 14) % POINTS
         ramp = (cosq(angle), sinq(angle))
-        product, _, count0 = butterfly(MUL, None, values[position], code.bins[k], spectrum_shift)
-        rotated, _, count1 = butterfly(MUL, None, product, ramp, 0)
+        product, _, count0 = butterfly(None, values[position], code.bins[k], MUL, spectrum_shift)
+        rotated, _, count1 = butterfly(None, product, ramp, MUL, 0)
         values[position] = rotated
         saturations += count0 + count1
         peak = max(peak, l1(rotated))
@@ -362,11 +355,14 @@ def spectrum_step(values, code, spectrum_shift, fraction, phase):
     return peak, saturations
 
 
-def process_symbol(samples, code, delay, phase):
+def process_symbol(samples, code, delay, phase, whole_delay_on_ramp=False):
+    """One folded symbol; whole_delay_on_ramp gives the rejected modulo-1,024 shift."""
     values, peak = load_symbol(samples)
     forward = transform(values, peak, inverse=False)
     spectrum_shift = max(0, clog2(forward.peak) + clog2(code.peak) - 30)
     whole, fraction = split_delay(delay)
+    if whole_delay_on_ramp:
+        whole, fraction = 0, delay
     spectrum_peak, spectrum_saturations = spectrum_step(values, code, spectrum_shift, fraction, phase)
     inverse = transform(values, spectrum_peak, inverse=True)
     exponent = forward.exponent + code.exponent + spectrum_shift + inverse.exponent
@@ -418,6 +414,19 @@ class Beat:
             word |= (((real & 0xFFFF) << 16) | (imag & 0xFFFF)) << (32 * index)
         return f"{word:033x}"
 
+    @classmethod
+    def from_hex(cls, line):
+        word = int(line, 16)
+        samples = []
+        for index in range(4):
+            sample = (word >> (32 * index)) & 0xFFFFFFFF
+            samples.append((signed(sample >> 16, 16), signed(sample & 0xFFFF, 16)))
+        return cls(samples, bool((word >> 129) & 1), bool((word >> 128) & 1))
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value & (1 << (bits - 1)) else value
+
 
 def symbol_beats(samples, first=False):
     beats = [Beat(list(samples[4 * b:4 * b + 4])) for b in range(SYMBOL_BEATS)]
@@ -455,15 +464,16 @@ class SymbolRecord:
     packet: int
     index: int
     dropped: bool
-    exponent: int = 0
-    saturations: int = 0
+    result: SymbolResult = None
+    cir_saturations: int = 0
 
 
 class Engine:
     """Compute domain from a clean start with one configuration."""
 
-    def __init__(self, config):
+    def __init__(self, config, whole_delay_on_ramp=False):
         self.config = config
+        self.whole_delay_on_ramp = whole_delay_on_ramp
         self.code = code_setup(config)
         self.counters = Counters(sat_fft=self.code.saturations)
         self.cirs = []
@@ -487,13 +497,13 @@ class Engine:
             samples = [z for beat in self.pending for z in beat.samples]
             delay = symbol_delay(self.config, self.symbol_index)
             phase = symbol_phase(self.config, self.symbol_index)
-            result = process_symbol(samples, self.code, delay, phase)
+            result = process_symbol(samples, self.code, delay, phase, self.whole_delay_on_ramp)
+            record.result = result
+            record.cir_saturations = accumulate(self.cir, result, self.config.ref_exp, not self.written)
             self.counters.sat_fft += result.saturations
-            self.counters.sat_cir += accumulate(self.cir, result, self.config.ref_exp, not self.written)
+            self.counters.sat_cir += record.cir_saturations
             self.counters.last_exponent = result.exponent
             self.written = True
-            record.exponent = result.exponent
-            record.saturations = result.saturations
         self.symbols.append(record)
         self.pending = []
         self.discarding = False
@@ -515,6 +525,8 @@ class Engine:
             self.counters.strays += 1
             return
 
+        # A symbol that missed its smp_last ends at the next smp_last, so the
+        # packet's symbol count and the CIR stream wait for that beat.
         if self.discarding:
             if beat.last:
                 self.finish_symbol(dropped=True)
@@ -535,6 +547,66 @@ class Engine:
         return self
 
 
+def run_stream(config, beats, whole_delay_on_ramp=False):
+    """Streamed CIRs and counters of a beat stream from a clean start."""
+    engine = Engine(config, whole_delay_on_ramp).run(beats)
+    return engine.cirs, engine.counters
+
+
+# Case files
+
+def read_lines(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def read_image(path):
+    registers = [int(line, 16) for line in read_lines(path)]
+    if len(registers) != 64:
+        raise ValueError(f"{path}: {len(registers)} registers, expected 64")
+    return registers
+
+
+def cir_lines(cir):
+    return [f"{real & 0xFFFFFFFF:08x}{imag & 0xFFFFFFFF:08x}" for real, imag in cir]
+
+
+def case_lines(engine):
+    cir = [line for streamed in engine.cirs for line in cir_lines(streamed)]
+    summary = [f"{word & 0xFFFFFFFF:08x}" for word in engine.counters.registers()]
+    return cir, summary
+
+
+def write_case(prefix, config, beats, zero_bits=0b00):
+    """Write the four files of a case and return the engine that made them."""
+    engine = Engine(config).run(beats)
+    cir, summary = case_lines(engine)
+    write_lines(prefix + ".cfg.hex", [f"{value:02x}" for value in config.image(zero_bits)])
+    write_lines(prefix + ".smp.hex", [beat.hex() for beat in beats])
+    write_lines(prefix + ".cir.hex", cir)
+    write_lines(prefix + ".sum.hex", summary)
+    return engine
+
+
+def check_case(prefix):
+    """Rerun a case from its register image and beats; True when the files agree."""
+    config = Config.from_image(read_image(prefix + ".cfg.hex"))
+    beats = [Beat.from_hex(line) for line in read_lines(prefix + ".smp.hex")]
+    engine = Engine(config).run(beats)
+    cir, summary = case_lines(engine)
+    cir_match = cir == read_lines(prefix + ".cir.hex")
+    summary_match = summary == read_lines(prefix + ".sum.hex")
+    print(f"{'pass' if cir_match and summary_match else 'FAIL'}  {prefix}: "
+          f"{len(cir) // SYMBOL_SAMPLES} CIRs {'match' if cir_match else 'differ'}, "
+          f"summary {'matches' if summary_match else 'differs'}")
+    return cir_match and summary_match
+
+
 # Self-test against floating point
 
 def float_correlation(samples, config, delay, phase, exponent):
@@ -546,8 +618,8 @@ def float_correlation(samples, config, delay, phase, exponent):
     code[0:4 * CODE_LENGTH:4] = np.array(config.code) * config.amplitude
     whole, fraction = split_delay(delay)
     signed_bin = np.fft.fftfreq(POINTS) * POINTS
-    theta = (256 * phase + signed_bin * fraction) / 2.0 ** 24
-    spectrum = np.fft.fft(extended) * np.conj(np.fft.fft(code)) * np.exp(2j * np.pi * theta)
+    turns = (256 * phase + signed_bin * fraction) / 2.0 ** 24
+    spectrum = np.fft.fft(extended) * np.conj(np.fft.fft(code)) * np.exp(2j * np.pi * turns)
     return np.fft.ifft(spectrum) * POINTS / 2.0 ** (15 + exponent)
 
 
@@ -603,28 +675,45 @@ def selftest():
     check(worst <= 1.0, f"cosq and sinq within one LSB of 32767 cos and sin (worst {worst:.3f})")
     check((rnd(3, 1), rnd(-3, 1), rnd(-2, 1), rnd(5, 2)) == (2, -1, -1, 1), "round half up")
     check([clog2(b) for b in (0, 1, 2, 3, 4, 5, 65536)] == [0, 0, 1, 2, 2, 3, 16], "clog2")
-    check(pass_shifts(65536, 4) == (5, [2, 1, 1, 1]) and pass_shifts(4096, 4) == (1, [1, 0, 0, 0]),
+    check(pass_shifts(65536, 4) == (5, [2, 1, 1, 1]) and pass_shifts(4096, 4) == (1, [1, 0, 0, 0])
+          and pass_shifts(34000, 4) == (5, [2, 1, 1, 1]) and pass_shifts(30000, 4) == (4, [1, 1, 1, 1]),
           "pass shifts")
     check(split_delay(8192) == (1, -8192) and split_delay(8191) == (0, 8191)
           and split_delay((507 << 14) + 9000) == (0, 9000 - 16384), "delay split")
+
+    # butterflies at the edges
+    w0 = forward_twiddle(0)
+    out0, out1, count = butterfly((20000, 0), (-20000, 0), w0, DIF, 1)
+    check(out0 == (0, 0) and out1 == (20000, 0) and count == 0, "DIF 20000 and -20000, shift 1: no saturation")
+    out0, out1, count = butterfly((20000, 0), (-20000, 0), w0, DIF, 0)
+    check(out1 == (32767, 0) and count == 1, "DIF 20000 and -20000, shift 0: one saturation")
+    out0, out1, count = butterfly((32767, -32768), (32767, -32768), inverse_twiddle(0), DIT, 0)
+    check(out0 == (32767, -32768) and count == 1, "DIT full scale, shift 0: out0 clamps, one count")
+    out0, out1, count = butterfly(None, (32767, 32767), (32767, 32767), MUL, 0)
+    check(out0 == (0, 32767) and out1 is None and count == 1, "MUL counts out0 only")
+    check(conj_saturating((5, -32768)) == ((5, 32767), True), "store pass negation of -32768 clamps")
 
     # correlation against numpy
     config = Config(amplitude=0x2000, code=selftest_code(11))
     paths = [(100.0, 1.0), (104.3, 0.5j), (131.7, -0.3)]
     samples = selftest_channel(config, paths, seed=5)
-    for delay_samples, phase in ((0.0, 0), (7.25, 0x2345), (250.75, 0xF000), (3.625, 0x8000)):
+    kept = range(FIRST_KEPT, LAST_KEPT + 1)
+    for delay_samples, phase in ((0.0, 0), (7.25, 0x2345), (250.75, 0xF000), (3.625, 0x8000), (-0.25, 0x4000)):
         delay = int(round(delay_samples * (1 << FRACTION_BITS))) % DELAY_MODULUS
         code, result, cir = single_symbol_cir(samples, config, delay, phase)
+        label = f"delay {delay_samples}"
+        check(result.saturations == 0 and code.saturations == 0, f"{label}: no saturation")
         expected = float_correlation(samples, config, delay, phase, result.exponent)
-        kept = range(FIRST_KEPT, LAST_KEPT + 1)
-        error = max(abs(complex(*result.outputs[o]) - expected[o]) for o in kept)
+        error = np.array([complex(*result.outputs[o]) - expected[o] for o in kept])
         peak = max(abs(expected[o]) for o in kept)
-        check(result.saturations == 0 and code.saturations == 0, f"delay {delay_samples}: no saturation")
-        check(error <= 0.01 * peak + 4, f"delay {delay_samples}: outputs 4 to 511 match numpy "
-              f"(error {error:.1f} LSB, peak {peak:.0f}, E {result.exponent})")
+        worst = np.max(np.abs(error))
+        spread = np.sqrt(np.mean(np.abs(error) ** 2))
+        check(worst <= 0.01 * peak + 4 and spread <= 0.001 * peak + 2,
+              f"{label}: outputs 4 to 511 match numpy (error {worst:.1f} LSB worst, {spread:.1f} rms, "
+              f"peak {peak:.0f}, E {result.exponent})")
         peak_lag = max(range(SYMBOL_SAMPLES), key=lambda lag: magnitude(cir[lag]))
         want = round(100.0 - delay_samples) % SYMBOL_SAMPLES
-        check(peak_lag == want, f"delay {delay_samples}: peak at lag {peak_lag}, expected {want}")
+        check(peak_lag == want, f"{label}: peak at lag {peak_lag}, expected {want}")
 
     # DR-1: a path at lag 37.5 with d_0 = 0.5
     samples = selftest_channel(config, [(37.5, 1.0)], seed=7)
@@ -638,6 +727,15 @@ def selftest():
     _, _, unshifted = single_symbol_cir(samples, config, 0, 0)
     ratio = magnitude(unshifted[38]) / magnitude(unshifted[37])
     check(abs(ratio - 1) < 0.05, f"DR-1: without the ramp lags 37 and 38 are equal (ratio {ratio:.3f})")
+
+    # DR-3: one path at lag 0 is one lag, taken from output 508
+    samples = selftest_channel(config, [(0.0, 1.0)], seed=8)
+    _, _, cir = single_symbol_cir(samples, config, 0, 0)
+    levels = [magnitude(z) for z in cir]
+    peak_lag = max(range(SYMBOL_SAMPLES), key=lambda lag: levels[lag])
+    neighbour = max(levels[lag % SYMBOL_SAMPLES] for lag in (-3, -2, -1, 1, 2, 3))
+    check(peak_lag == 0 and neighbour < 0.1 * levels[0],
+          f"DR-3: one peak at lag {peak_lag} (lags 505 to 3 reach {neighbour / levels[peak_lag]:.3f} of it)")
 
     # accumulation of drifting symbols stays sharp
     step = int(round(0.33 * (1 << FRACTION_BITS)))
@@ -662,12 +760,49 @@ def selftest():
     gain = magnitude(cir[peak_lag]) / magnitude(single)
     check(peak_lag == 58 and gain > 3.8, f"drift: accumulated peak at lag {peak_lag}, gain {gain:.2f} over 4 symbols")
 
+    # framing: early, missing and shared first and last flags
+    config = Config(block_count=3, amplitude=0x2000, code=selftest_code(11))
+    beats = [Beat([(1, 1)] * 4) for _ in range(2)]
+    beats += symbol_beats(symbols[0], first=True)
+    early = symbol_beats(symbols[1])[:40]
+    early[-1].last = True
+    missing = symbol_beats(symbols[2])
+    missing[-1].last = False
+    tail = [Beat([(0, 0)] * 4) for _ in range(3)]
+    tail[-1].last = True
+    beats += early + missing + tail
+    alone = Beat([(0, 0)] * 4, first=True, last=True)
+    beats += [alone] + symbol_beats(symbols[3]) + symbol_beats(symbols[0], first=True)
+    beats += symbol_beats(symbols[1]) + symbol_beats(symbols[2])
+    engine = Engine(config).run(beats)
+    counters = engine.counters
+    check((counters.cirs, counters.drops, counters.strays, counters.cuts) == (2, 3, 2, 1),
+          f"framing: {counters.cirs} CIR, {counters.drops} drops, {counters.strays} strays, {counters.cuts} cut")
+
     print("self-test " + ("failed" if failures else "passed"))
     return not failures
 
 
+def main():
+    import argparse
+
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--selftest", action="store_true", help="check the model against numpy")
+    parser.add_argument("--check", nargs="*", metavar="PREFIX",
+                        help="rerun cases such as tests/cases/short and compare with their files")
+    arguments = parser.parse_args()
+    if not arguments.selftest and arguments.check is None:
+        parser.error("nothing to do")
+    passed = True
+    if arguments.selftest:
+        passed = selftest() and passed
+    if arguments.check is not None:
+        if not arguments.check:
+            parser.error("--check needs at least one case")
+        for prefix in arguments.check:
+            passed = check_case(prefix) and passed
+    return 0 if passed else 1
+
+
 if __name__ == "__main__":
-    if sys.argv[1:] == ["--selftest"]:
-        sys.exit(0 if selftest() else 1)
-    print("usage: katabatic_model.py --selftest", file=sys.stderr)
-    sys.exit(2)
+    sys.exit(main())
