@@ -1,11 +1,4 @@
-"""Bank map and pass schedule of the specification, with its checks and cycle count.
-
-Every pass is laid out cycle by cycle: operand-file reads and result writes of
-both halves, bank loads and bank writes. The checks then show that each stage
-pairs the right positions, that every read sees the value it needs, and that
-the banks never see two requests of one kind, or a read and a write at one
-address, in one cycle. Any failure exits non-zero.
-"""
+"""Bank map and pass schedule of the specification, checked cycle by cycle."""
 
 import sys
 from collections import defaultdict
@@ -22,8 +15,10 @@ BANK_WRITE_LATENCY = RESULT_LATENCY + 1
 LOAD_AFTER_READ = 2
 LOAD_LATENCY = 4
 PASS_GAP = 24
+LOADER_CYCLES = 256
 SPECTRUM_LATENCY = 17
-ACCUMULATE_LATENCY = 12
+LAG_READ_LATENCY = 3
+LAG_WRITE_AFTER_READ = 4
 
 
 def digit(position, index):
@@ -119,6 +114,8 @@ class PassTimeline:
     first_cycle: int
     last_cycle: int
     last_stage_reads: list
+    first_read: int
+    last_read: int
 
 
 def pass_timeline(layout, start):
@@ -155,7 +152,8 @@ def pass_timeline(layout, start):
                         entry_writes.append((load, half, index, (group, -1)))
     first = min(cycle for cycle, _ in bank_reads)
     final = max(cycle for cycle, _ in bank_writes)
-    return PassTimeline(reads, entry_writes, bank_reads, bank_writes, first, final, last_stage_reads)
+    return PassTimeline(reads, entry_writes, bank_reads, bank_writes, first, final, last_stage_reads,
+                        start, max(cycle for cycle, *_ in reads))
 
 
 # Checks
@@ -219,6 +217,12 @@ def check_entries(layout, timeline):
     for (half, index), history in events.items():
         cycles = [cycle for cycle, _ in history]
         require(len(cycles) == len(set(cycles)), f"{layout.name}: half {half} entry {index} written twice in a cycle")
+
+    kinds = defaultdict(set)
+    for cycle, half, _, tag in timeline.entry_writes:
+        kinds[(cycle, half)].add("load" if tag[1] < 0 else "result")
+    for (cycle, half), seen in kinds.items():
+        require(len(seen) == 1, f"{layout.name}: results and loads both write half {half} in cycle {cycle}")
 
 
 def check_four_banks(name, accesses):
@@ -300,97 +304,141 @@ def check_all_positions(name, accesses):
     require(positions == list(range(POINTS)), f"{name}: does not touch each position once")
 
 
+# Accumulator
+
+def accumulator_finish(last_stage_reads, whole_delay=0):
+    """Cycle in which the last lag reaches cir0 or cir1.
+
+    A kept output arrives one transport cycle after the butterfly result. Each
+    single-port memory takes a read, and the write of the same lag four cycles
+    later, so queued lags wait for a free port cycle.
+    """
+    arrivals = []
+    for cycle, _, positions in last_stage_reads:
+        for position in positions:
+            if 4 <= position <= 511:
+                lag = (position - whole_delay) % SYMBOL_SAMPLES
+                arrivals.append((cycle + BANK_WRITE_LATENCY, lag >> 8))
+    busy = defaultdict(set)
+    finish = 0
+    for arrival, memory in sorted(arrivals):
+        read = arrival
+        while read in busy[memory] or read + LAG_WRITE_AFTER_READ in busy[memory]:
+            read += 1
+        busy[memory].update((read, read + LAG_WRITE_AFTER_READ))
+        finish = max(finish, read + LAG_WRITE_AFTER_READ + 1)
+    return finish
+
+
 # Symbol and setup
 
-def run_symbol(passes):
-    """Lay out one symbol, run every check, and return the step spans."""
-    spans = []
+def check_pass(layout, timeline, previous_writes):
+    check_entries(layout, timeline)
+    check_four_banks(f"{layout.name} loads", timeline.bank_reads)
+    check_four_banks(f"{layout.name} writes", timeline.bank_writes)
+    check_all_positions(f"{layout.name} loads", timeline.bank_reads)
+    check_all_positions(f"{layout.name} writes", timeline.bank_writes)
+    check_read_write(layout.name, timeline.bank_reads, timeline.bank_writes)
+    check_order(f"{layout.name} after the previous step", previous_writes, timeline.bank_reads, earlier=True)
+    check_order(layout.name, timeline.bank_writes, timeline.bank_reads, earlier=False)
+
+
+@dataclass
+class Step:
+    name: str
+    first_read: int
+    last_read: int
+    first_bank_read: int
+    last_bank_write: int
+
+
+def boundary_need(previous, step):
+    """Smallest gap after which the step's first bank read follows the previous step's last write."""
+    drain = previous.last_bank_write - previous.last_read
+    fill = step.first_read - step.first_bank_read
+    return drain + fill
+
+
+def run_symbol(passes, gaps):
+    """Lay out one symbol with the given idle cycles before each step and run every check."""
+    gaps = iter(gaps)
     writes = loader_timeline(0)
     check_four_banks("loader", writes)
     check_all_positions("loader", writes)
-    spans.append(("load", 0, max(cycle for cycle, _ in writes)))
+    steps = [Step("load", 0, LOADER_CYCLES - 1, 0, max(cycle for cycle, _ in writes))]
     previous_writes = writes
 
     for layout in passes:
         if layout.name == "inverse 1":
-            start = spans[-1][2] + PASS_GAP
+            start = steps[-1].last_read + 1 + next(gaps)
             reads, writes = spectrum_timeline(start)
             check_four_banks("spectrum reads", reads)
             check_four_banks("spectrum writes", writes)
             check_read_write("spectrum", reads, writes)
             check_order("spectrum after forward 3", previous_writes, reads, earlier=True)
             check_order("spectrum", writes, reads, earlier=False)
-            spans.append(("spectrum", start, max(cycle for cycle, _ in writes)))
+            steps.append(Step("spectrum", start, start + POINTS - 1, start, max(cycle for cycle, _ in writes)))
             previous_writes = writes
 
-        # first bank read of the pass lands PASS_GAP cycles after the last write
-        probe = pass_timeline(layout, 0)
-        start = spans[-1][2] + PASS_GAP - probe.first_cycle
-        timeline = pass_timeline(layout, start)
-        check_entries(layout, timeline)
-        check_four_banks(f"{layout.name} loads", timeline.bank_reads)
-        check_four_banks(f"{layout.name} writes", timeline.bank_writes)
-        check_all_positions(f"{layout.name} loads", timeline.bank_reads)
-        check_all_positions(f"{layout.name} writes", timeline.bank_writes)
-        check_read_write(layout.name, timeline.bank_reads, timeline.bank_writes)
-        check_order(f"{layout.name} after the previous step", previous_writes, timeline.bank_reads, earlier=True)
-        check_order(layout.name, timeline.bank_writes, timeline.bank_reads, earlier=False)
-        spans.append((layout.name, timeline.first_cycle, timeline.last_cycle))
+        timeline = pass_timeline(layout, steps[-1].last_read + 1 + next(gaps))
+        check_pass(layout, timeline, previous_writes)
+        steps.append(Step(layout.name, timeline.first_read, timeline.last_read,
+                          timeline.first_cycle, timeline.last_cycle))
         previous_writes = timeline.bank_writes
-        last_read = max(cycle for cycle, _, _ in timeline.last_stage_reads)
-
-    # the last inverse pass feeds the accumulator instead of the banks
-    spans[-1] = (spans[-1][0], spans[-1][1], last_read + ACCUMULATE_LATENCY)
-    return spans
+    return steps, accumulator_finish(timeline.last_stage_reads)
 
 
-def run_setup(passes):
-    spans = []
+def run_setup(passes, gap):
     writes = code_loader_timeline(0)
     check_four_banks("code loader", writes)
     check_all_positions("code loader", writes)
-    spans.append(("code load", 0, max(cycle for cycle, _ in writes)))
+    steps = [Step("code load", 0, len(writes) - 1, 0, max(cycle for cycle, _ in writes))]
     previous_writes = writes
     for layout in passes[:3]:
-        probe = pass_timeline(layout, 0)
-        start = spans[-1][2] + PASS_GAP - probe.first_cycle
-        timeline = pass_timeline(layout, start)
-        check_order(f"code {layout.name}", previous_writes, timeline.bank_reads, earlier=True)
-        spans.append((f"code {layout.name}", timeline.first_cycle, timeline.last_cycle))
+        timeline = pass_timeline(layout, steps[-1].last_read + 1 + gap)
+        check_pass(layout, timeline, previous_writes)
+        steps.append(Step(f"code {layout.name}", timeline.first_read, timeline.last_read,
+                          timeline.first_cycle, timeline.last_cycle))
         previous_writes = timeline.bank_writes
-    start = spans[-1][2] + PASS_GAP
+    start = steps[-1].last_read + 1 + gap
     reads = store_timeline(start)
     check_four_banks("store pass", reads)
     check_all_positions("store pass", reads)
     check_order("store pass", previous_writes, reads, earlier=True)
-    spans.append(("store", start, max(cycle for cycle, _ in reads)))
-    return spans
-
-
-def run(passes):
-    for layout in passes:
-        check_pairs(layout)
-        check_seven_cycle_rule(layout)
-    symbol = run_symbol(passes)
-    setup = run_setup(passes)
-    return symbol, setup
+    steps.append(Step("store", start, max(cycle for cycle, _ in reads), start, max(cycle for cycle, _ in reads)))
+    return steps
 
 
 def main():
+    passes = make_passes()
+    boundaries = 7
     try:
-        symbol, setup = run(make_passes())
+        for layout in passes:
+            check_pairs(layout)
+            check_seven_cycle_rule(layout)
+        steps, finish = run_symbol(passes, [PASS_GAP] * boundaries)
+        setup = run_setup(passes, PASS_GAP)
+        needs = [boundary_need(before, after) for before, after in zip(steps, steps[1:])]
+        _, rule_finish = run_symbol(passes, needs)
     except CheckFailed as failure:
         print(f"FAIL  {failure}")
         return 1
     print("pass  slot tables pair the right bits, meet the seven-cycle rule and cover every group")
     print("pass  loads, last-stage writes, loader, spectrum step and store pass use four banks a cycle")
-    print("pass  no bank is read and written at one address in one cycle, and reads follow writes")
-    print(f"symbol timeline (pass gap {PASS_GAP} cycles, first beat in cycle 0):")
-    for name, first, last in symbol:
-        print(f"  {name:10s} cycles {first:5d} to {last:5d}  ({last - first + 1} cycles)")
-    print(f"block_cycles estimate {symbol[-1][2] + 1}, last lag written {ACCUMULATE_LATENCY} cycles "
-          f"after the last inverse read")
-    print(f"code setup estimate {setup[-1][2] + 1} cycles")
+    print("pass  no bank is read and written at one address in one cycle, every read follows its write")
+    print("pass  operand-file reads see their own group and stage, loads and results never share a half")
+
+    print(f"symbol with {PASS_GAP} idle cycles between steps, first beat in cycle 0:")
+    print("  step        operand reads    bank use          idle  idle for the last write")
+    for index, step in enumerate(steps):
+        line = f"  {step.name:10s} {step.first_read:5d} to {step.last_read:5d}  " \
+               f"{step.first_bank_read:5d} to {step.last_bank_write:5d}"
+        if index:
+            line += f"  {step.first_read - steps[index - 1].last_read - 1:4d}  {needs[index - 1]:4d}"
+        print(line)
+    print(f"block_cycles estimate {finish} (last lag written in that cycle)")
+    print(f"block_cycles {rule_finish} when each step waits just for the previous step's last bank write")
+    print(f"code setup estimate {setup[-1].last_read + 1} cycles")
     return 0
 
 
