@@ -789,7 +789,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="check the model against numpy")
     parser.add_argument("--check", nargs="*", metavar="PREFIX",
-                        help="rerun cases such as tests/cases/short and compare with their files")
+                        help="rerun cases such as tests/cases/short (or its .cfg.hex) and compare with their files")
     arguments = parser.parse_args()
     if not arguments.selftest and arguments.check is None:
         parser.error("nothing to do")
@@ -800,6 +800,8 @@ def main():
         if not arguments.check:
             parser.error("--check needs at least one case")
         for prefix in arguments.check:
+            if prefix.endswith(".cfg.hex"):
+                prefix = prefix[:-len(".cfg.hex")]
             passed = check_case(prefix) and passed
     return 0 if passed else 1
 

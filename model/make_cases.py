@@ -274,6 +274,26 @@ def summary(name, engine, beats):
             f"strays {counters.strays}  CIRs {counters.cirs}  about {bench_cycles(engine, beats)} cycles")
 
 
+def wrap_figure():
+    """Lags around the wrap of the wrap case, beside a ramp that shifts the whole delay modulo 1,024."""
+    config, beats = case_wrap()
+    right = km.Engine(config).run(beats).cirs[0]
+    modulo = km.Engine(config, whole_delay_on_ramp=True).run(beats).cirs[0]
+    whole = km.symbol_delay(config, 0) >> km.FRACTION_BITS
+    scale = max(abs(complex(*z)) for z in right)
+    lines = ["lag  raw   |CIR|   modulo 1,024   difference"]
+    for lag in list(range(km.SYMBOL_SAMPLES - whole, km.SYMBOL_SAMPLES)) + list(range(0, whole)):
+        value, other = complex(*right[lag]), complex(*modulo[lag])
+        bar = "#" * int(round(40 * abs(value - other) / scale))
+        lines.append(f"{lag:3d}  {(lag + whole) % km.SYMBOL_SAMPLES:3d}  {abs(value):7.0f}  {abs(other):9.0f}"
+                     f"  {abs(value - other):9.0f}  {bar}")
+    differing = [lag for lag in range(km.SYMBOL_SAMPLES) if right[lag] != modulo[lag]]
+    lines.append(f"peak |CIR| {scale:.0f}; lags that differ by more than 1% of it: "
+                 + ", ".join(str(lag) for lag in differing
+                             if abs(complex(*right[lag]) - complex(*modulo[lag])) > 0.01 * scale))
+    return "\n".join(lines)
+
+
 README = """Bench cases
 ===========
 
@@ -309,7 +329,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     parser.add_argument("--out", default=CASE_DIR, help="output folder")
+    parser.add_argument("--wrap-figure", action="store_true",
+                        help="print the wrap case beside a modulo-1,024 shift of the whole delay")
     arguments = parser.parse_args()
+    if arguments.wrap_figure:
+        print(wrap_figure())
+        return 0
     names = arguments.names or list(CASES)
     unknown = [name for name in names if name not in CASES]
     if unknown:
