@@ -100,8 +100,9 @@ Bench runs are named by their ``+test`` argument.
        still counts and advances delay and phase
      - bench ``framing`` and ``reset_compute``
    * - SR-2
-     - The ramp shifts modulo 1,024, so with a 20-chip delay lag 0 takes output
-       1,004, where five code elements meet the wrong samples
+     - The ramp shifts modulo 1,024, so a 20-chip delay moves outputs from the
+       invalid range 517 to 1,023 into the CIR (with our sign convention lags
+       near 504, and lags 0 to 3 slightly)
      - high
      - whole samples of the delay rotate the CIR address modulo 508, only the
        fraction goes to the ramp, and outputs 4 to 511 are kept
@@ -151,7 +152,9 @@ Bench runs are named by their ``+test`` argument.
      - The store pass negates Q, and -32,768 has no positive twin
      - low
      - saturating negation, counted in ``SAT_COUNT_FFT``
-     - model and bench ``scaling``
+     - model only: no code reaches it, because the code's spectrum peak stays
+       below 2^13 (8,165 at most over 150 codes and amplitudes), and the same
+       bound keeps the spectrum shift at 0
    * - KC-4
      - ``block_cycles`` ends inside the block, where a bench at the ports cannot
        see it

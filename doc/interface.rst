@@ -50,7 +50,7 @@ Ports
    * - ``smp_last``
      - in
      - clk
-     - marks the last beat (beat 127) of a symbol
+     - marks the last beat of a symbol (the 127th)
    * - ``smp_ready``
      - out
      - clk
@@ -129,13 +129,14 @@ The loader handles framing as follows.
 
    * - Case
      - Outcome
-   * - ``smp_last`` on beat 127
+   * - ``smp_last`` on the 127th beat
      - normal symbol
    * - ``smp_last`` on an earlier beat
      - symbol dropped (``SYMBOL_DROPPED``); the next beat starts a new symbol
-   * - beat 127 without ``smp_last``
+   * - the 127th beat without ``smp_last``
      - symbol dropped; beats are discarded up to and including the next
-       ``smp_last``, and the beat after it starts a new symbol
+       ``smp_last``, and the beat after it starts a new symbol; a beat with
+       ``smp_first`` among them cuts the packet as below
    * - ``smp_first`` on any beat of an incomplete packet
      - the packet is cut (``PACKET_CUT``), its CIR is discarded, and this beat
        starts beat 0 of the new packet's first symbol

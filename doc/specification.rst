@@ -72,7 +72,7 @@ engine accepts the first beat of the next packet only after the previous CIR's
 last beat (``cir_tlast``) has been accepted, so the stream and the accumulator
 never share the CIR memories and an unread CIR is never overwritten.
 
-The loader counts beats, and ``smp_last`` must come with beat 127 of a symbol.
+The loader counts beats, and ``smp_last`` must come with the 127th beat of a symbol.
 A symbol whose ``smp_last`` is missing or early is dropped and flagged. A
 dropped symbol still counts as a symbol of the packet, and the delay and phase
 still advance for it, so that later symbols keep their drift compensation. The
@@ -167,8 +167,9 @@ Each pass of ``S`` stages decides its shifts up front from ``B``, the largest
 ``S + 1``. If ``H <= S``, stages 0 to ``H - 1`` shift by 1 and the others by 0.
 If ``H = S + 1``, stage 0 shifts by 2 and the others by 1. Because a stage can at
 most double any component's bound (``|a + b w| <= 2 max|z|`` whatever the
-twiddle, and ``|z| <= L1(z)``), a pass's outputs then stay within 2^15, and
-saturation can only come from a rounding carry at full scale.
+twiddle, and ``|z| <= L1(z)``), a pass's outputs then stay within 2^15.
+Saturation can only clip a result that reaches the bound itself, by one step
+(an input of L1 exactly 2^14 reaches +2^15 at the end of a pass).
 
 ``B`` comes from the loader's peak for the first forward pass. It is measured on
 the whole symbol before the transform starts, and every sample is stored
