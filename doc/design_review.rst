@@ -152,9 +152,12 @@ Bench runs are named by their ``+test`` argument.
      - The store pass negates Q, and -32,768 has no positive twin
      - low
      - saturating negation, counted in ``SAT_COUNT_FFT``
-     - model only: no code reaches it, because the code's spectrum peak stays
-       below 2^13 (8,165 at most over 150 codes and amplitudes), and the same
-       bound keeps the spectrum shift at 0
+     - none possible: code samples sit only at positions 4i, so every
+       butterfly of the code's last forward pass has one nonzero input, and the
+       pass shift holds its peak to about 2^13. The clamp and a spectrum shift
+       above 0 are therefore unreachable (8,165 was the largest peak over 150
+       codes and amplitudes in the model), and their logic is listed as
+       untested
    * - KC-4
      - ``block_cycles`` ends inside the block, where a bench at the ports cannot
        see it
