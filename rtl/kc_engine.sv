@@ -49,9 +49,10 @@ module kc_engine (
   logic             loader_quiet;
   logic [16:0]      loader_peak;
   logic             expand_start;
-  logic [3:0]       loader_wr_en;
-  logic [3:0][7:0]  loader_wr_addr;
-  logic [3:0][31:0] loader_wr_data;
+  logic             loader_wr_valid;
+  logic [7:0]       loader_wr_addr;
+  logic [1:0]       loader_wr_bank;
+  logic [3:0][31:0] loader_wr_lane;
 
   kc_loader u_loader (
     .clk(clk),
@@ -73,9 +74,10 @@ module kc_engine (
     .expand_start(expand_start),
     .cfg_amplitude(cfg_amplitude),
     .cfg_code(cfg_code),
-    .wr_en(loader_wr_en),
+    .wr_valid(loader_wr_valid),
     .wr_addr(loader_wr_addr),
-    .wr_data(loader_wr_data)
+    .wr_bank(loader_wr_bank),
+    .wr_lane(loader_wr_lane)
   );
 
   // sequencer
@@ -202,33 +204,37 @@ module kc_engine (
   logic [1:0][1:0]  result_sat;
 
   // bank write transport
+  logic [3:0][31:0] write_lane;
+  logic [3:0][1:0]  write_source;
   logic [3:0]       bank_wr_en;
   logic [3:0][7:0]  bank_wr_addr;
   logic [3:0][31:0] bank_wr_data;
+
+  always_comb begin
+    write_lane = loader_wr_valid ? loader_wr_lane : result_lane;
+    for (int bank = 0; bank < 4; bank++) begin
+      write_source[bank] = loader_wr_valid ? 2'(bank) ^ loader_wr_bank : steer_source[bank];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_wr_en <= '0;
     end else begin
-      bank_wr_en <= loader_wr_en | steer_en;
+      bank_wr_en <= {4{loader_wr_valid}} | steer_en;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (loader_wr_en[bank]) begin
-        bank_wr_addr[bank] <= loader_wr_addr[bank];
-        bank_wr_data[bank] <= loader_wr_data[bank];
-      end else begin
-        bank_wr_addr[bank] <= steer_addr[bank];
-        bank_wr_data[bank] <= result_lane[steer_source[bank]];
-      end
+      bank_wr_addr[bank] <= loader_wr_valid ? loader_wr_addr : steer_addr[bank];
+      bank_wr_data[bank] <= write_lane[write_source[bank]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((loader_wr_en & steer_en) == 4'b0000);
+      assert (!(loader_wr_valid && steer_en != 4'b0000));
     end
   end
 
@@ -294,7 +300,7 @@ module kc_engine (
   endfunction
 
   logic [3:0][32:0] store_bin;
-  logic [2:0]       store_clamps;
+  logic [3:0]       store_clamp;
   logic             code_wr_valid;
   logic [7:0]       code_wr_addr;
   logic [1:0][63:0] code_wr_data;
@@ -304,19 +310,17 @@ module kc_engine (
     store_bin[1] = conjugate(bank_data[store_bank ^ 2'd2]);
     store_bin[2] = conjugate(bank_data[store_bank ^ 2'd1]);
     store_bin[3] = conjugate(bank_data[store_bank ^ 2'd3]);
-    store_clamps = '0;
-    if (store_valid) begin
-      for (int bin = 0; bin < 4; bin++) begin
-        store_clamps = store_clamps + 3'(store_bin[bin][32]);
-      end
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_wr_valid <= 1'b0;
+      store_clamp <= '0;
     end else begin
       code_wr_valid <= store_valid;
+      for (int bin = 0; bin < 4; bin++) begin
+        store_clamp[bin] <= store_valid && store_bin[bin][32];
+      end
     end
   end
 
@@ -442,7 +446,7 @@ module kc_engine (
   logic [2:0] sat_now;
 
   always_comb begin
-    sat_now = store_clamps;
+    sat_now = 3'(store_clamp[0]) + 3'(store_clamp[1]) + 3'(store_clamp[2]) + 3'(store_clamp[3]);
     for (int unit = 0; unit < 2; unit++) begin
       if (result_valid[unit]) begin
         sat_now = sat_now + 3'(result_sat[unit][0]) + 3'(result_sat[unit][1]);

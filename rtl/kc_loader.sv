@@ -29,9 +29,10 @@ module kc_loader (
   input  logic [14:0]      cfg_amplitude,
   input  logic [253:0]     cfg_code,
 
-  output logic [3:0]       wr_en,
-  output logic [3:0][7:0]  wr_addr,
-  output logic [3:0][31:0] wr_data
+  output logic             wr_valid,
+  output logic [7:0]       wr_addr,
+  output logic [1:0]       wr_bank,
+  output logic [3:0][31:0] wr_lane
 );
 
   localparam int LAST_BEAT = 126;
@@ -40,16 +41,18 @@ module kc_loader (
     return word[7:6] ^ word[5:4] ^ word[3:2] ^ word[1:0];
   endfunction
 
+  // |re| + |im| with one carry chain: a negative part is inverted and its
+  // increment joins the sum
   function automatic logic [16:0] magnitude_l1(logic [31:0] value);
-    logic signed [15:0] re;
-    logic signed [15:0] im;
-    logic        [16:0] re_abs;
-    logic        [16:0] im_abs;
-    re = value[31:16];
-    im = value[15:0];
-    re_abs = re[15] ? 17'(-18'(re)) : 17'(re);
-    im_abs = im[15] ? 17'(-18'(im)) : 17'(im);
-    return re_abs + im_abs;
+    logic        re_negative;
+    logic        im_negative;
+    logic [15:0] re_folded;
+    logic [15:0] im_folded;
+    re_negative = value[31];
+    im_negative = value[15];
+    re_folded = value[31:16] ^ {16{re_negative}};
+    im_folded = value[15:0] ^ {16{im_negative}};
+    return 17'(re_folded) + 17'(im_folded) + 17'(re_negative) + 17'(im_negative);
   endfunction
 
   // accepted beat
@@ -206,70 +209,57 @@ module kc_loader (
     end
   end
 
-  // write lanes, one per bank
-  logic [1:0] write_bank;
+  // write lanes, sample i of the lanes to bank i ^ wr_bank
+  assign wr_valid = element_valid || beat_write;
+  assign wr_addr = element_valid ? element_word : beat_word;
+  assign wr_bank = word_bank(wr_addr);
+  assign wr_lane = element_valid ? {96'd0, element_sample} : beat_data;
 
-  always_comb begin
-    wr_en = '0;
-    wr_addr = '0;
-    wr_data = '0;
-    if (element_valid) begin
-      write_bank = word_bank(element_word);
-      for (int b = 0; b < 4; b++) begin
-        wr_en[b] = 1'b1;
-        wr_addr[b] = element_word;
-        wr_data[b] = (2'(b) == write_bank) ? element_sample : 32'd0;
-      end
-    end else begin
-      write_bank = word_bank(beat_word);
-      for (int b = 0; b < 4; b++) begin
-        wr_en[b] = beat_write;
-        wr_addr[b] = beat_word;
-        wr_data[b] = beat_data[2'(b) ^ write_bank];
-      end
-    end
-  end
-
-  // peak of the symbol or of the expanded code
-  logic [3:0][16:0] lane_magnitude;
+  // peak of the symbol or of the expanded code, two samples a cycle
+  logic [1:0][31:0] magnitude_input;
+  logic [1:0][16:0] lane_magnitude;
   logic             magnitude_valid;
   logic             magnitude_restart;
-  logic [16:0]      beat_peak;
+  logic [16:0]      pair_peak;
+  logic             pair_valid;
+  logic             pair_restart;
+
+  always_comb begin
+    if (element_valid) begin
+      magnitude_input = {32'd0, element_sample};
+    end else if (keep) begin
+      magnitude_input = beat_data[1:0];
+    end else begin
+      magnitude_input = beat_data[3:2];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
       magnitude_restart <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_restart <= 1'b0;
     end else begin
-      magnitude_valid <= keep || element_valid;
-      magnitude_restart <= element_valid ? element_word == 8'd0 : beat_index == 7'd0;
+      magnitude_valid <= keep || second_pending || element_valid;
+      magnitude_restart <= element_valid ? element_word == 8'd0 : keep && beat_index == 7'd0;
+      pair_valid <= magnitude_valid;
+      pair_restart <= magnitude_restart;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (element_valid) begin
-        lane_magnitude[lane] <= lane == 0 ? magnitude_l1(element_sample) : 17'd0;
-      end else begin
-        lane_magnitude[lane] <= magnitude_l1(beat_data[lane]);
-      end
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_magnitude[lane] <= magnitude_l1(magnitude_input[lane]);
     end
-  end
-
-  always_comb begin
-    beat_peak = magnitude_restart ? 17'd0 : peak;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane_magnitude[lane] > beat_peak) begin
-        beat_peak = lane_magnitude[lane];
-      end
-    end
+    pair_peak <= lane_magnitude[1] > lane_magnitude[0] ? lane_magnitude[1] : lane_magnitude[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= '0;
-    end else if (magnitude_valid) begin
-      peak <= beat_peak;
+    end else if (pair_valid && (pair_restart || pair_peak > peak)) begin
+      peak <= pair_peak;
     end
   end
 

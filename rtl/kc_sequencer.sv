@@ -282,10 +282,8 @@ module kc_sequencer (
   logic        symbol_over;
   logic        packet_over;
   logic [7:0]  base_remaining;
-  logic [8:0]  base_whole;
-  logic [13:0] base_fraction;
-  logic [15:0] base_phase;
   logic        base_written;
+  logic        advance;
   logic [14:0] fraction_sum;
   logic [8:0]  next_whole;
 
@@ -293,14 +291,11 @@ module kc_sequencer (
   assign acc_done = state == STATE_ACC_WAIT && !acc_busy;
   assign symbol_over = (state == STATE_BEATS && symbol_dropped) || acc_done;
   assign base_remaining = start_now ? symbols_minus_one : remaining;
-  assign base_whole = start_now ? start_whole : delay_whole;
-  assign base_fraction = start_now ? start_fraction : delay_fraction;
-  assign base_phase = start_now ? phase_start : phase;
   assign base_written = start_now ? 1'b0 : written;
   assign packet_over = symbol_over && base_remaining == 8'd0;
 
-  assign fraction_sum = {1'b0, base_fraction} + {1'b0, delay_step[13:0]};
-  assign next_whole = wrap_whole(12'(base_whole) + 12'($signed(delay_step[23:14])) + 12'(fraction_sum[14]));
+  assign fraction_sum = {1'b0, delay_fraction} + {1'b0, delay_step[13:0]};
+  assign next_whole = wrap_whole(12'(delay_whole) + 12'($signed(delay_step[23:14])) + 12'(fraction_sum[14]));
 
   assign cfg_take = state == STATE_IDLE && !start_now && cfg_pending && loader_quiet;
   assign cfg_code_busy = cfg_take || (setup_run && pass_run && pass_index == PASS_EXPAND);
@@ -318,15 +313,26 @@ module kc_sequencer (
       delay_fraction <= '0;
       phase <= '0;
       written <= 1'b0;
+      advance <= 1'b0;
     end else begin
       if (start_now || symbol_over) begin
         remaining <= symbol_over ? base_remaining - 8'd1 : base_remaining;
-        delay_whole <= symbol_over ? next_whole : base_whole;
-        delay_fraction <= symbol_over ? fraction_sum[13:0] : base_fraction;
-        phase <= symbol_over ? base_phase + phase_step : base_phase;
         written <= base_written;
       end else if (acc_begin) begin
         written <= 1'b1;
+      end
+
+      // Delay and phase advance in the cycle after the symbol ends, which is
+      // always before the next symbol can end or start its transform.
+      advance <= symbol_over;
+      if (start_now) begin
+        delay_whole <= start_whole;
+        delay_fraction <= start_fraction;
+        phase <= phase_start;
+      end else if (advance) begin
+        delay_whole <= next_whole;
+        delay_fraction <= fraction_sum[13:0];
+        phase <= phase + phase_step;
       end
 
       case (state)
@@ -525,7 +531,7 @@ module kc_sequencer (
         exponent_sum <= '0;
       end else if (state == STATE_BEATS && symbol_done) begin
         exponent_sum <= 6'(code_exponent);
-      end else if (pass_run && pass_time == 11'd4) begin
+      end else if (pass_run && pass_time == 11'd5) begin
         if (kind_fft) begin
           exponent_sum <= exponent_sum + 6'(pass_exponent);
         end else if (kind_spectrum) begin
@@ -533,10 +539,10 @@ module kc_sequencer (
         end
       end
 
-      if (pass_run && pass_time == 11'd2) begin
+      if (pass_run && pass_time == 11'd3) begin
         peak_log <= ceil_log2(pass_index == PASS_FORWARD0 ? loader_peak : running_peak);
       end
-      if (pass_run && pass_time == 11'd3) begin
+      if (pass_run && pass_time == 11'd4) begin
         pass_exponent <= fft_sum > 6'd15 ? 3'(fft_sum - 6'd15) : 3'd0;
         spectrum_shift <= spectrum_sum > 6'd30 ? 2'(spectrum_sum - 6'd30) : 2'd0;
         if (kind_store) begin
@@ -590,8 +596,8 @@ module kc_sequencer (
       acc_first <= 1'b0;
       last_exponent <= '0;
     end else begin
-      acc_begin <= pass_run && pass_to_acc && pass_time == 11'd5;
-      if (pass_run && pass_to_acc && pass_time == 11'd5) begin
+      acc_begin <= pass_run && pass_to_acc && pass_time == 11'd6;
+      if (pass_run && pass_to_acc && pass_time == 11'd6) begin
         acc_shift <= 7'(exponent_sum) - 7'(ref_exp);
         acc_delay <= symbol_whole;
         acc_first <= !written;
