@@ -375,17 +375,16 @@ module kc_sequencer (
     end
   end
 
+  assign stream_start = packet_over;
+  assign stream_zero = !base_written;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_start <= 1'b0;
-      stream_zero <= 1'b0;
       ev_cir_ready <= 1'b0;
       ev_packet_cut <= 1'b0;
       ev_config_applied <= 1'b0;
       ev_packet_streamed <= 1'b0;
     end else begin
-      stream_start <= packet_over;
-      stream_zero <= packet_over && !base_written;
       ev_cir_ready <= packet_over;
       ev_packet_cut <= start_now && state == STATE_BEATS;
       ev_config_applied <= state == STATE_SETUP && pass_time == pass_last && pass_final;
