@@ -115,7 +115,18 @@ module kc_butterfly (
   // are kept modulo 2^33, which holds any such sum.
   localparam int ROW_WIDTH = 33;
   localparam int TREE_LEVELS = 6;
-  localparam int TREE_ROWS [0:TREE_LEVELS] = '{17, 12, 8, 6, 4, 3, 2};
+
+  function automatic int tree_rows(int level);
+    case (level)
+      0: return 17;
+      1: return 12;
+      2: return 8;
+      3: return 6;
+      4: return 4;
+      5: return 3;
+      default: return 2;
+    endcase
+  endfunction
 
   typedef logic [ROW_WIDTH-1:0] row_t;
 
@@ -171,7 +182,7 @@ module kc_butterfly (
                                      negative[component][0][DIGITS-1] ~^ negative[component][1][DIGITS-1]}) << 14;
 
     for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_level
-      localparam int GROUPS = TREE_ROWS[level] / 3;
+      localparam int GROUPS = tree_rows(level) / 3;
       for (genvar group = 0; group < GROUPS; group++) begin : g_adder
         row_t x;
         row_t y;
@@ -182,7 +193,7 @@ module kc_butterfly (
         assign tree[component][level+1][2*group] = x ^ y ^ z;
         assign tree[component][level+1][2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
-      for (genvar rest = 3 * GROUPS; rest < TREE_ROWS[level]; rest++) begin : g_pass
+      for (genvar rest = 3 * GROUPS; rest < tree_rows(level); rest++) begin : g_pass
         assign tree[component][level+1][rest-GROUPS] = tree[component][level][rest];
       end
     end
@@ -194,8 +205,10 @@ module kc_butterfly (
   logic signed [16:0] sum2_im;
 
   always_ff @(posedge clk) begin
-    save_re <= tree[0][TREE_LEVELS][0:1];
-    save_im <= tree[1][TREE_LEVELS][0:1];
+    save_re[0] <= tree[0][TREE_LEVELS][0];
+    save_re[1] <= tree[0][TREE_LEVELS][1];
+    save_im[0] <= tree[1][TREE_LEVELS][0];
+    save_im[1] <= tree[1][TREE_LEVELS][1];
     sum2_re <= sum_re;
     sum2_im <= sum_im;
   end

@@ -55,7 +55,7 @@ module kc_opfile #(
   end
 
   // entries
-  logic [HALF_ENTRIES-1:0] entry_written [2];
+  logic [1:0][HALF_ENTRIES-1:0] entry_written;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar index = 0; index < HALF_ENTRIES; index++) begin : g_entry
@@ -92,11 +92,11 @@ module kc_opfile #(
   // outstanding reads
   // A read marks its entries until a result or load write replaces them, and
   // a marked entry must not be read again.
-  logic [HALF_ENTRIES-1:0] entry_read [2];
-  logic [HALF_ENTRIES-1:0] outstanding [2];
+  logic [1:0][HALF_ENTRIES-1:0] entry_read;
+  logic [1:0][HALF_ENTRIES-1:0] outstanding;
 
   always_comb begin
-    entry_read = '{default: '0};
+    entry_read = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (rd_valid) begin
         entry_read[rd_half][rd_index[lane]] = 1'b1;
@@ -106,11 +106,9 @@ module kc_opfile #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      outstanding <= '{default: '0};
+      outstanding <= '0;
     end else begin
-      for (int half = 0; half < 2; half++) begin
-        outstanding[half] <= entry_read[half] | (outstanding[half] & ~entry_written[half]);
-      end
+      outstanding <= entry_read | (outstanding & ~entry_written);
     end
   end
 
