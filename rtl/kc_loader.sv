@@ -41,8 +41,8 @@ module kc_loader (
     return word[7:6] ^ word[5:4] ^ word[3:2] ^ word[1:0];
   endfunction
 
-  // |re| + |im| with one carry chain: a negative part is inverted and its
-  // increment joins the sum
+  // We invert a negative part and add its increment into the sum, so that
+  // |re| + |im| needs one carry chain.
   function automatic logic [16:0] magnitude_l1(logic [31:0] value);
     logic        re_negative;
     logic        im_negative;
@@ -140,6 +140,7 @@ module kc_loader (
   // bank writes of a beat
   logic       second_pending;
   logic       third_pending;
+  logic       three_copies;
   logic [7:0] later_word;
   logic       beat_write;
   logic [7:0] beat_word;
@@ -151,10 +152,12 @@ module kc_loader (
     if (!rst_n) begin
       second_pending <= 1'b0;
       third_pending <= 1'b0;
+      three_copies <= 1'b0;
       later_word <= '0;
     end else begin
       second_pending <= keep;
-      third_pending <= second_pending && later_word < 8'd129;
+      three_copies <= keep && beat_index < 7'd2;
+      third_pending <= second_pending && three_copies;
       later_word <= beat_word + 8'd127;
     end
   end
@@ -209,7 +212,7 @@ module kc_loader (
     end
   end
 
-  // write lanes, sample i of the lanes to bank i ^ wr_bank
+  // sample i of the lanes goes to bank i ^ wr_bank
   assign wr_valid = element_valid || beat_write;
   assign wr_addr = element_valid ? element_word : beat_word;
   assign wr_bank = word_bank(wr_addr);

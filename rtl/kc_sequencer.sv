@@ -115,6 +115,13 @@ module kc_sequencer (
   localparam logic [10:0] LAST_STORE = 11'd262;
   localparam logic [10:0] LAST_TO_ACCUMULATOR = 11'd1041;
 
+  // Steps at the start of a pass, all done before butterfly 0 first takes the
+  // spectrum shift at pass time 6 and before the first operand read at 12.
+  localparam logic [10:0] TIME_PEAK = 11'd3;
+  localparam logic [10:0] TIME_SHIFT = 11'd4;
+  localparam logic [10:0] TIME_EXPONENT = 11'd5;
+  localparam logic [10:0] TIME_ACC_BEGIN = 11'd6;
+
   // position helpers
   function automatic logic [1:0] bank_of(logic [9:0] position);
     return position[9:8] ^ position[7:6] ^ position[5:4] ^ position[3:2] ^ position[1:0];
@@ -530,7 +537,7 @@ module kc_sequencer (
         exponent_sum <= '0;
       end else if (state == STATE_BEATS && symbol_done) begin
         exponent_sum <= 6'(code_exponent);
-      end else if (pass_run && pass_time == 11'd5) begin
+      end else if (pass_run && pass_time == TIME_EXPONENT) begin
         if (kind_fft) begin
           exponent_sum <= exponent_sum + 6'(pass_exponent);
         end else if (kind_spectrum) begin
@@ -538,10 +545,10 @@ module kc_sequencer (
         end
       end
 
-      if (pass_run && pass_time == 11'd3) begin
+      if (pass_run && pass_time == TIME_PEAK) begin
         peak_log <= ceil_log2(pass_index == PASS_FORWARD0 ? loader_peak : running_peak);
       end
-      if (pass_run && pass_time == 11'd4) begin
+      if (pass_run && pass_time == TIME_SHIFT) begin
         pass_exponent <= fft_sum > 6'd15 ? 3'(fft_sum - 6'd15) : 3'd0;
         spectrum_shift <= spectrum_sum > 6'd30 ? 2'(spectrum_sum - 6'd30) : 2'd0;
         if (kind_store) begin
@@ -569,7 +576,7 @@ module kc_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_peak <= '0;
-    end else if (pass_run && pass_time == 11'd3) begin
+    end else if (pass_run && pass_time == TIME_PEAK) begin
       running_peak <= '0;
     end else begin
       running_peak <= peak_next;
@@ -595,8 +602,8 @@ module kc_sequencer (
       acc_first <= 1'b0;
       last_exponent <= '0;
     end else begin
-      acc_begin <= pass_run && pass_to_acc && pass_time == 11'd6;
-      if (pass_run && pass_to_acc && pass_time == 11'd6) begin
+      acc_begin <= pass_run && pass_to_acc && pass_time == TIME_ACC_BEGIN;
+      if (pass_run && pass_to_acc && pass_time == TIME_ACC_BEGIN) begin
         acc_shift <= 7'(exponent_sum) - 7'(ref_exp);
         acc_delay <= symbol_whole;
         acc_first <= !written;
@@ -833,7 +840,7 @@ module kc_sequencer (
 
   assign ramp_select = issue_word[2].valid && issue_word[2].spectrum;
   assign ramp_advance = ramp_select;
-  assign ramp_load = pass_run && kind_spectrum && pass_time == 11'd4;
+  assign ramp_load = pass_run && kind_spectrum && pass_time == TIME_SHIFT;
 
   assign rd_valid = issue_word[4].valid && !issue_word[4].spectrum;
   assign rd_half = issue_word[4].half;
