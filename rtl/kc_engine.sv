@@ -293,23 +293,25 @@ module kc_engine (
   end
 
   // store pass: bins 2w and 2w + 1 to code0, 512 + 2w and 513 + 2w to code1
-  function automatic logic [32:0] conjugate(logic [31:0] value);
-    logic clamp;
-    clamp = value[15:0] == 16'h8000;
-    return {clamp, value[31:16], clamp ? 16'h7fff : 16'(-value[15:0])};
+  function automatic logic [31:0] conjugate(logic [31:0] value);
+    return {value[31:16], value[15:0] == 16'h8000 ? 16'h7fff : 16'(-value[15:0])};
   endfunction
 
-  logic [3:0][32:0] store_bin;
+  logic [3:0][31:0] store_bin;
+  logic [3:0][31:0] store_source;
   logic [3:0]       store_clamp;
   logic             code_wr_valid;
   logic [7:0]       code_wr_addr;
   logic [1:0][63:0] code_wr_data;
 
   always_comb begin
-    store_bin[0] = conjugate(bank_data[store_bank]);
-    store_bin[1] = conjugate(bank_data[store_bank ^ 2'd2]);
-    store_bin[2] = conjugate(bank_data[store_bank ^ 2'd1]);
-    store_bin[3] = conjugate(bank_data[store_bank ^ 2'd3]);
+    store_source[0] = bank_data[store_bank];
+    store_source[1] = bank_data[store_bank ^ 2'd2];
+    store_source[2] = bank_data[store_bank ^ 2'd1];
+    store_source[3] = bank_data[store_bank ^ 2'd3];
+    for (int bin = 0; bin < 4; bin++) begin
+      store_bin[bin] = conjugate(store_source[bin]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -318,16 +320,17 @@ module kc_engine (
       store_clamp <= '0;
     end else begin
       code_wr_valid <= store_valid;
-      for (int bin = 0; bin < 4; bin++) begin
-        store_clamp[bin] <= store_valid && store_bin[bin][32];
-      end
+      store_clamp[0] <= store_valid && store_source[0][15:0] == 16'h8000;
+      store_clamp[1] <= store_valid && store_source[1][15:0] == 16'h8000;
+      store_clamp[2] <= store_valid && store_source[2][15:0] == 16'h8000;
+      store_clamp[3] <= store_valid && store_source[3][15:0] == 16'h8000;
     end
   end
 
   always_ff @(posedge clk) begin
     code_wr_addr <= store_word;
-    code_wr_data[0] <= {store_bin[1][31:0], store_bin[0][31:0]};
-    code_wr_data[1] <= {store_bin[3][31:0], store_bin[2][31:0]};
+    code_wr_data[0] <= {store_bin[1], store_bin[0]};
+    code_wr_data[1] <= {store_bin[3], store_bin[2]};
   end
 
   // code memories
@@ -445,14 +448,13 @@ module kc_engine (
   // saturations of butterfly results and store-pass negations
   logic [2:0] sat_now;
 
-  always_comb begin
-    sat_now = 3'(store_clamp[0]) + 3'(store_clamp[1]) + 3'(store_clamp[2]) + 3'(store_clamp[3]);
-    for (int unit = 0; unit < 2; unit++) begin
-      if (result_valid[unit]) begin
-        sat_now = sat_now + 3'(result_sat[unit][0]) + 3'(result_sat[unit][1]);
-      end
-    end
-  end
+  logic [1:0] butterfly0_sat;
+  logic [1:0] butterfly1_sat;
+
+  assign butterfly0_sat = result_valid[0] ? result_sat[0] : 2'b00;
+  assign butterfly1_sat = result_valid[1] ? result_sat[1] : 2'b00;
+  assign sat_now = 3'(store_clamp[0]) + 3'(store_clamp[1]) + 3'(store_clamp[2]) + 3'(store_clamp[3])
+                   + 3'(butterfly0_sat[0]) + 3'(butterfly0_sat[1]) + 3'(butterfly1_sat[0]) + 3'(butterfly1_sat[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -344,8 +344,10 @@ module kc_sequencer (
 
       case (state)
         STATE_IDLE: begin
-          if (start_now) begin
-            state <= packet_over ? STATE_STREAM : STATE_BEATS;
+          if (start_now && packet_over) begin
+            state <= STATE_STREAM;
+          end else if (start_now) begin
+            state <= STATE_BEATS;
           end else if (cfg_take) begin
             state <= STATE_SETUP;
           end
@@ -369,8 +371,10 @@ module kc_sequencer (
           end
         end
         STATE_ACC_WAIT: begin
-          if (acc_done) begin
-            state <= packet_over ? STATE_STREAM : STATE_BEATS;
+          if (packet_over) begin
+            state <= STATE_STREAM;
+          end else if (acc_done) begin
+            state <= STATE_BEATS;
           end
         end
         default: begin
@@ -668,8 +672,10 @@ module kc_sequencer (
     load_row <= slot_row(pass_inverse, pass_two_stage, pass_two_stage ? 2'd1 : 2'd3, pass_time[1:0]);
   end
 
-  logic [3:0][9:0] load_position;
+  logic [9:0]      load_position;
   logic [3:0][1:0] load_bank;
+  logic [3:0][7:0] load_addr;
+  logic [3:0][3:0] load_index;
   logic [9:0]      bin_position;
   logic [1:0]      bin_bank;
   logic [9:0]      store_position;
@@ -681,8 +687,9 @@ module kc_sequencer (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      load_position[lane] = group_position(pass_layout, load_group, load_row[lane]);
-      load_bank[lane] = bank_of(load_position[lane]);
+      load_position = group_position(pass_layout, load_group, load_row[lane]);
+      load_bank[lane] = bank_of(load_position);
+      load_addr[lane] = load_position[9:2];
     end
     bin_position = bit_reverse(load_tick ^ 10'd512);
     bin_bank = bank_of(bin_position);
@@ -692,21 +699,19 @@ module kc_sequencer (
     read_en_next = '0;
     read_addr_next = '0;
     code_en_next = '0;
+    load_index = '0;
     load_word_next = '0;
     load_word_next.valid = load_valid;
     load_word_next.spectrum = load_spectrum;
     load_word_next.store = load_store;
     load_word_next.half = load_half;
     if (load_fft) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        read_en_next[bank] = 1'b1;
-        for (int lane = 0; lane < 4; lane++) begin
-          if (load_bank[lane] == 2'(bank)) begin
-            read_addr_next[bank] = load_position[lane][9:2];
-            load_word_next.data[4 * bank +: 4] = load_row[lane];
-          end
-        end
+      for (int lane = 0; lane < 4; lane++) begin
+        read_en_next[load_bank[lane]] = 1'b1;
+        read_addr_next[load_bank[lane]] = load_addr[lane];
+        load_index[load_bank[lane]] = load_row[lane];
       end
+      load_word_next.data = load_index;
     end else if (load_spectrum) begin
       read_en_next[bin_bank] = 1'b1;
       for (int bank = 0; bank < 4; bank++) begin
@@ -817,10 +822,15 @@ module kc_sequencer (
 
   // twiddle angles two cycles ahead of the operand-file read
   logic [1:0][9:0] angle_next;
+  logic [3:0][3:0] issue_index;
+  logic [1:0][9:0] issue_position;
 
   always_comb begin
+    issue_index = issue_word[1].index;
+    issue_position[0] = group_position(issue_word[1].layout, issue_word[1].group, issue_index[0]);
+    issue_position[1] = group_position(issue_word[1].layout, issue_word[1].group, issue_index[2]);
     for (int unit = 0; unit < 2; unit++) begin
-      angle_next[unit] = {1'b0, 9'(group_position(issue_word[1].layout, issue_word[1].group, issue_word[1].index[2 * unit]) << twiddle_shift)};
+      angle_next[unit] = {1'b0, 9'(issue_position[unit] << twiddle_shift)};
     end
   end
 
@@ -886,8 +896,12 @@ module kc_sequencer (
     end
   end
 
-  logic [3:0][9:0] result_position;
+  logic [3:0][3:0] result_index;
+  logic [9:0]      result_position;
+  logic [3:0][9:0] lane_position;
   logic [3:0][1:0] result_bank;
+  logic [3:0][7:0] result_addr;
+  logic [3:0]      result_kept;
   logic [3:0]      result_write;
   logic [3:0]      steer_en_next;
   logic [3:0][7:0] steer_addr_next;
@@ -895,13 +909,17 @@ module kc_sequencer (
   logic [1:0]      acc_valid_next;
 
   always_comb begin
+    result_index = result_word[5].index;
     for (int lane = 0; lane < 4; lane++) begin
       if (result_word[5].spectrum) begin
-        result_position[lane] = bit_reverse({result_word[5].group, result_word[5].index[0]} ^ 10'd512);
+        result_position = bit_reverse({result_word[5].group, result_index[0]} ^ 10'd512);
       end else begin
-        result_position[lane] = group_position(result_word[5].layout, result_word[5].group, result_word[5].index[lane]);
+        result_position = group_position(result_word[5].layout, result_word[5].group, result_index[lane]);
       end
-      result_bank[lane] = bank_of(result_position[lane]);
+      lane_position[lane] = result_position;
+      result_bank[lane] = bank_of(result_position);
+      result_addr[lane] = result_position[9:2];
+      result_kept[lane] = !result_position[9] && result_position[8:2] != 7'd0;
     end
     if (result_word[5].valid && result_word[5].last && !result_word[5].to_acc) begin
       result_write = result_word[5].spectrum ? 4'b0100 : 4'b1111;
@@ -912,20 +930,16 @@ module kc_sequencer (
     steer_en_next = '0;
     steer_addr_next = '0;
     steer_source_next = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (result_write[lane] && result_bank[lane] == 2'(bank)) begin
-          steer_en_next[bank] = 1'b1;
-          steer_addr_next[bank] = result_position[lane][9:2];
-          steer_source_next[bank] = 2'(lane);
-        end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (result_write[lane]) begin
+        steer_en_next[result_bank[lane]] = 1'b1;
+        steer_addr_next[result_bank[lane]] = result_addr[lane];
+        steer_source_next[result_bank[lane]] = 2'(lane);
       end
     end
 
-    for (int unit = 0; unit < 2; unit++) begin
-      acc_valid_next[unit] = result_word[5].valid && result_word[5].to_acc && result_word[5].last && !result_position[2 * unit][9]
-                           && result_position[2 * unit][8:2] != 7'd0;
-    end
+    acc_valid_next[0] = result_word[5].valid && result_word[5].to_acc && result_word[5].last && result_kept[0];
+    acc_valid_next[1] = result_word[5].valid && result_word[5].to_acc && result_word[5].last && result_kept[2];
   end
 
   always_ff @(posedge clk) begin
@@ -959,8 +973,8 @@ module kc_sequencer (
     steer_source <= steer_source_next;
     res_half <= result_word[5].half;
     res_index <= result_word[5].index;
-    acc_index[0] <= result_position[0];
-    acc_index[1] <= result_position[2];
+    acc_index[0] <= lane_position[0];
+    acc_index[1] <= lane_position[2];
   end
 
 endmodule
