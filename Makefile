@@ -1,0 +1,100 @@
+# Katabatic-CIR: implementation flow through placement
+
+TOP := katabatic_cir
+BUILD := build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+KLAYOUT ?= klayout
+
+# ABC hangs with an unset or dumb terminal and a long temporary path.
+export TMPDIR := /tmp
+ifeq ($(filter-out dumb,$(TERM)),)
+export TERM := xterm
+endif
+
+design = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))')
+RTL := $(call design,*design["files"])
+CLOCK_PERIOD := $(call design,design["clocks"][0]["period_ns"])
+ifeq ($(RTL),)
+$(error no RTL files read from design.json)
+endif
+FUNC_SDC := constraints/func.sdc
+CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc $(wildcard constraints/*.tcl)
+SETTINGS := flow/settings.tcl
+
+.PHONY: flow synth floorplan place check synth-trial clean FORCE
+flow: place
+
+# A stage's stamp lists the sha256 of its inputs and is rewritten only when
+# that list changes, so a stage reruns on new content and never on a new date.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Run a stage's tool into its log, and show the log's end when it fails.
+define run
+@echo "$(@D): running"
+@start=$$(date +%s); \
+if $(1) > $(@D)/$(2).log 2>&1; then \
+  echo "$(@D): done in $$(( $$(date +%s) - start )) s"; \
+else \
+  tail -n 30 $(@D)/$(2).log; echo "$(@D): failed, see $(@D)/$(2).log"; exit 1; \
+fi
+endef
+
+# Synthesis
+SYNTH := $(BUILD)/synth
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/inputs.sha256: $(RTL) flow/synth.tcl $(SETTINGS) design.json FORCE
+	$(stamp)
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
+	$(call run,RTL_FILES="$(RTL)" SYNTH_OUT=$(@D) CLOCK_PERIOD=$(CLOCK_PERIOD) $(YOSYS) -c flow/synth.tcl,synth)
+
+# Cell counts of the operand file alone at three depths
+TRIAL := $(SYNTH)/trial
+OPF_DEPTHS := 16 32 48
+synth-trial: $(foreach depth,$(OPF_DEPTHS),$(TRIAL)/opfile_$(depth)/kc_opfile.v)
+	@for depth in $(OPF_DEPTHS); do \
+	  printf 'OPF_ENTRIES %s: ' $$depth; \
+	  grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(TRIAL)/opfile_$$depth/reports/cells.txt | awk '{print $$1 " cells, " $$2 " um2"}'; \
+	done | tee $(TRIAL)/summary.txt
+
+$(TRIAL)/opfile_%/inputs.sha256: $(RTL) flow/synth.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(TRIAL)/opfile_%/kc_opfile.v: $(TRIAL)/opfile_%/inputs.sha256
+	$(call run,RTL_FILES="$(RTL)" SYNTH_OUT=$(@D) SYNTH_TOP=kc_opfile SYNTH_PARAMS=OPF_ENTRIES=$* \
+	  CLOCK_PERIOD=$(CLOCK_PERIOD) $(YOSYS) -c flow/synth.tcl,synth)
+
+# Floorplan
+FLOORPLAN := $(BUILD)/floorplan
+floorplan: $(FLOORPLAN)/$(TOP).odb
+
+$(FLOORPLAN)/inputs.sha256: $(SYNTH)/$(TOP).v $(CONSTRAINTS) flow/floorplan.tcl flow/common.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOORPLAN)/$(TOP).odb: $(FLOORPLAN)/inputs.sha256
+	$(call run,STAGE_OUT=$(@D) NETLIST=$(SYNTH)/$(TOP).v SDC=$(FUNC_SDC) $(OPENROAD) flow/floorplan.tcl,floorplan)
+
+# Placement
+PLACE := $(BUILD)/place
+place: $(PLACE)/$(TOP).odb
+
+$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/common.tcl flow/picture.py $(SETTINGS) FORCE
+	$(stamp)
+
+$(PLACE)/$(TOP).odb: $(PLACE)/inputs.sha256
+	$(call run,STAGE_OUT=$(@D) FLOORPLAN_ODB=$(FLOORPLAN)/$(TOP).odb SDC=$(FUNC_SDC) $(OPENROAD) flow/place.tcl,place)
+	$(call run,$(KLAYOUT) -zz -r flow/picture.py -rd design=$(@D)/$(TOP).def -rd lefs=$(@D)/$(TOP).lefs -rd image=$(@D)/$(TOP).png,picture)
+
+# Floorplan and scan targets on the placed database
+check: $(PLACE)/$(TOP).odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(SYNTH) $(FLOORPLAN) $(PLACE)
