@@ -352,6 +352,11 @@ module kc_accumulator (
   assert property (@(posedge clk) disable iff (!rst_n) !acc_begin || !acc_busy);
 
   // stream reads
+  // The output register and the prefetch buffer already hold lags 0 to 4,
+  // caught as they were written, so the first beat is valid in the cycle after
+  // stream_start and the reads begin at lag 5.
+  localparam int HELD = PREFETCH + 1;
+
   logic       stream_mode_zero;
   logic [8:0] stream_lag;
   logic [2:0] outstanding;
@@ -360,7 +365,7 @@ module kc_accumulator (
   logic [2:0] return_valid;
   logic [2:0] return_memory;
 
-  assign issue = streaming && outstanding < 3'(PREFETCH + 1);
+  assign issue = streaming && outstanding < 3'(HELD);
   assign accept = cir_tvalid && cir_tready;
   assign stream_address = stream_lag[7:0];
   assign stream_read[0] = issue && !stream_mode_zero && !stream_lag[8];
@@ -378,12 +383,15 @@ module kc_accumulator (
       if (stream_start) begin
         streaming <= 1'b1;
         stream_mode_zero <= stream_zero;
-        stream_lag <= '0;
-      end else if (issue) begin
-        streaming <= stream_lag != 9'(LAGS - 1);
-        stream_lag <= stream_lag + 1'b1;
+        stream_lag <= 9'(HELD);
+        outstanding <= 3'(HELD);
+      end else begin
+        if (issue) begin
+          streaming <= stream_lag != 9'(LAGS - 1);
+          stream_lag <= stream_lag + 1'b1;
+        end
+        outstanding <= outstanding + 3'(issue) - 3'(accept);
       end
-      outstanding <= outstanding + 3'(issue) - 3'(accept);
       return_valid <= {return_valid[1:0], issue};
       return_memory <= {return_memory[1:0], stream_lag[8]};
     end
@@ -400,17 +408,21 @@ module kc_accumulator (
   logic [2:0]  stored;
   logic        load;
   logic        load_from_buffer;
+  logic        load_returned;
   logic        push;
   logic        pop;
   logic [8:0]  loaded;
+  logic        caught;
   logic [23:0] beat_i;
   logic [23:0] beat_q;
 
   assign returned = stream_mode_zero ? '0 : ram_rdata[return_memory[2]];
   assign load = !cir_tvalid || cir_tready;
   assign load_from_buffer = load && stored != '0;
+  assign load_returned = load && stored == '0 && return_valid[2];
   assign pop = load_from_buffer;
-  assign push = return_valid[2] && !(load && stored == '0);
+  assign push = return_valid[2] && !load_returned;
+  assign caught = ram_write[0] && ram_address[0] < 8'(HELD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,32 +434,49 @@ module kc_accumulator (
       loaded <= '0;
       stream_done <= 1'b0;
     end else begin
-      if (push) begin
-        tail <= tail + 1'b1;
-      end
-      if (pop) begin
-        head <= head + 1'b1;
-      end
-      stored <= stored + 3'(push) - 3'(pop);
-      if (load) begin
-        cir_tvalid <= load_from_buffer || return_valid[2];
-        cir_tlast <= (load_from_buffer || return_valid[2]) && loaded == 9'(LAGS - 1);
-      end
-      if (load && (load_from_buffer || return_valid[2])) begin
-        loaded <= (loaded == 9'(LAGS - 1)) ? '0 : loaded + 1'b1;
+      if (stream_start) begin
+        head <= '0;
+        tail <= '0;
+        stored <= 3'(PREFETCH);
+        cir_tvalid <= 1'b1;
+        cir_tlast <= 1'b0;
+        loaded <= 9'd1;
+      end else begin
+        if (push) begin
+          tail <= tail + 1'b1;
+        end
+        if (pop) begin
+          head <= head + 1'b1;
+        end
+        stored <= stored + 3'(push) - 3'(pop);
+        if (load) begin
+          cir_tvalid <= load_from_buffer || load_returned;
+          cir_tlast <= (load_from_buffer || load_returned) && loaded == 9'(LAGS - 1);
+        end
+        if (load_from_buffer || load_returned) begin
+          loaded <= loaded + 1'b1;
+        end
       end
       stream_done <= accept && cir_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (caught && ram_address[0] != '0) begin
+      prefetch[ram_address[0][1:0] - 2'd1] <= ram_wdata[0];
+    end else if (push) begin
       prefetch[tail] <= returned;
     end
-    if (load_from_buffer) begin
-      beat_i <= prefetch[head][47:24];
-      beat_q <= prefetch[head][23:0];
-    end else if (load && return_valid[2]) begin
+    if (caught && ram_address[0] == '0) begin
+      beat_i <= ram_wdata[0][47:24];
+      beat_q <= ram_wdata[0][23:0];
+    end else if (stream_start && stream_zero) begin
+      beat_i <= '0;
+      beat_q <= '0;
+    end else if (load_from_buffer) begin
+      beat_i <= stream_mode_zero ? '0 : prefetch[head][47:24];
+      beat_q <= stream_mode_zero ? '0 : prefetch[head][23:0];
+    end else if (load_returned) begin
       beat_i <= returned[47:24];
       beat_q <= returned[23:0];
     end
@@ -455,6 +484,6 @@ module kc_accumulator (
 
   assign cir_tdata = {{8{beat_i[23]}}, beat_i, {8{beat_q[23]}}, beat_q};
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || stored < 3'(PREFETCH));
+  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || stored < 3'(PREFETCH));
 
 endmodule
