@@ -180,6 +180,7 @@ module kc_accumulator (
   logic [7:0]        stream_address;
   logic [1:0]        pending;
   logic [1:0]        lag_saturated;
+  logic [1:0][7:0]   lag_address;
 
   for (genvar memory = 0; memory < 2; memory++) begin : g_memory
     logic [SLOTS-1:0] candidates;
@@ -311,6 +312,7 @@ module kc_accumulator (
     assign ram_wdata[memory] = {total[1], total[0]};
     assign lag_saturated[memory] = write_valid && (aligned_saturated || total_saturated != '0);
     assign pending[memory] = read_valid || shift_valid;
+    assign lag_address[memory] = write_address;
   end
 
   kc_lag_ram u_cir0 (
@@ -422,7 +424,7 @@ module kc_accumulator (
   assign load_returned = load && stored == '0 && return_valid[2];
   assign pop = load_from_buffer;
   assign push = return_valid[2] && !load_returned;
-  assign caught = ram_write[0] && ram_address[0] < 8'(HELD);
+  assign caught = ram_write[0] && lag_address[0] < 8'(HELD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,12 +464,12 @@ module kc_accumulator (
   end
 
   always_ff @(posedge clk) begin
-    if (caught && ram_address[0] != '0) begin
-      prefetch[ram_address[0][1:0] - 2'd1] <= ram_wdata[0];
+    if (caught && lag_address[0] != '0) begin
+      prefetch[lag_address[0][1:0] - 2'd1] <= ram_wdata[0];
     end else if (push) begin
       prefetch[tail] <= returned;
     end
-    if (caught && ram_address[0] == '0) begin
+    if (caught && lag_address[0] == '0) begin
       beat_i <= ram_wdata[0][47:24];
       beat_q <= ram_wdata[0][23:0];
     end else if (stream_start && stream_zero) begin
