@@ -130,6 +130,19 @@ module kc_butterfly (
 
   typedef logic [ROW_WIDTH-1:0] row_t;
 
+  // Each row keeps its 18 bits with the sign bit inverted instead of a sign
+  // extension. That adds 2^17 per row, and one constant takes it back.
+  function automatic row_t sign_correction();
+    row_t total;
+    total = '0;
+    for (int digit = 0; digit < 2 * DIGITS; digit++) begin
+      total = total - (row_t'(1) << (2 * (digit % DIGITS) + 17));
+    end
+    return total;
+  endfunction
+
+  localparam row_t SIGN_CORRECTION = sign_correction();
+
   logic signed [16:0] multiplicand [2][2];
   logic               twiddle_part [2][2];
   logic               subtract [2][2];
@@ -154,18 +167,20 @@ module kc_butterfly (
   for (genvar component = 0; component < 2; component++) begin : g_component
     for (genvar term = 0; term < 2; term++) begin : g_term
       for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-        logic single;
-        logic double;
-        row_t magnitude;
-        row_t row;
+        logic        single;
+        logic        double;
+        logic [17:0] magnitude;
+        logic [17:0] pattern;
+        row_t        row;
 
         assign single = digit_single[twiddle_part[component][term]][digit];
         assign double = digit_double[twiddle_part[component][term]][digit];
         assign negative[component][term][digit] = digit_sign[twiddle_part[component][term]][digit] ^ subtract[component][term];
-        assign magnitude = single ? ROW_WIDTH'(multiplicand[component][term])
-                         : double ? ROW_WIDTH'(multiplicand[component][term]) << 1
+        assign magnitude = single ? 18'(multiplicand[component][term])
+                         : double ? 18'(multiplicand[component][term]) << 1
                          : '0;
-        assign row = (magnitude ^ {ROW_WIDTH{negative[component][term][digit]}}) << (2 * digit);
+        assign pattern = magnitude ^ {18{negative[component][term][digit]}};
+        assign row = row_t'({!pattern[17], pattern[16:0]}) << (2 * digit);
 
         // the previous digit's negation carry sits in the free low bits
         if (digit == 0) begin : g_plain
@@ -177,9 +192,10 @@ module kc_butterfly (
       end
     end
 
-    // last negation carries and the rounding constant 2^14
-    assign tree[component][0][16] = row_t'({negative[component][0][DIGITS-1] | negative[component][1][DIGITS-1],
-                                     negative[component][0][DIGITS-1] ~^ negative[component][1][DIGITS-1]}) << 14;
+    // last negation carries, the rounding constant 2^14 and the sign correction
+    assign tree[component][0][16] = SIGN_CORRECTION
+                                  | row_t'({negative[component][0][DIGITS-1] | negative[component][1][DIGITS-1],
+                                            negative[component][0][DIGITS-1] ~^ negative[component][1][DIGITS-1]}) << 14;
 
     for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_level
       localparam int GROUPS = tree_rows(level) / 3;
