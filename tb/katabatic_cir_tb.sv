@@ -311,6 +311,17 @@ module katabatic_cir_tb;
     return start;
   endfunction
 
+  function automatic int packets_in(input int slot);
+    int count;
+    count = 0;
+    for (int index = 0; index < beat_total[slot]; index++) begin
+      if (smp_beats[slot][index][129]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // expected CIRs, in stream order
   int expect_slot [$];
   int expect_index [$];
@@ -1143,12 +1154,6 @@ module katabatic_cir_tb;
     end
   endtask
 
-  task automatic test_workload();
-    test_cases({"workload"}, 0, READY_ALWAYS, 100);
-    check(symbols_measured > 0, "no symbol was timed");
-    $display("FIGURE block_cycles %0d", worst_block_cycles);
-  endtask
-
   // a long cir_tready stall holds the next packet off
   task automatic test_backpressure();
     load_case(0, case_name("short"));
@@ -1170,6 +1175,17 @@ module katabatic_cir_tb;
     end
     check_summary(0, 2, 1'b1, 1'b0);
   endtask
+
+  // a packet that follows a new configuration waits at least for the forward transform of the code
+  function automatic void check_setup_gap(input int packet, input int cir);
+    if (packet >= packet_first_cycles.size() || cir >= tlast_cycles.size()) begin
+      fail($sformatf("bench: packet %0d or CIR %0d not seen", packet, cir));
+    end else begin
+      check(packet_first_cycles[packet] - tlast_cycles[cir] >= SETUP_CYCLES_MIN,
+            $sformatf("packet %0d began %0d cycles after the previous cir_tlast, too soon for its code setup", packet,
+                      packet_first_cycles[packet] - tlast_cycles[cir]));
+    end
+  endfunction
 
   // reads CIR_READY set after every stream start, then clears it
   int cir_ready_handled = 0;
@@ -1257,6 +1273,8 @@ module katabatic_cir_tb;
     wait_quiet(2 * short_cirs + code_cirs);
     wait (cir_ready_handled == cir_started && !keeper_busy);
     ring_wait(20);
+    check_setup_gap(packets_in(0), short_cirs - 1);
+    check_setup_gap(packets_in(0) + packets_in(1), short_cirs + code_cirs - 1);
 
     // IRQ_ENABLE against a set event
     queue_stray_beats(2);
@@ -1636,24 +1654,44 @@ module katabatic_cir_tb;
   end
 
   initial begin : case_runs
+    string names [$];
+    int    gaps;
+    int    mode;
+    int    percent;
     wait (tests_started);
+    names = {test_name};
+    gaps = 0;
+    mode = READY_RANDOM;
+    percent = 100;
     if (test_name == "workload") begin
-      test_workload();
-      test_done = 1'b1;
+      mode = READY_ALWAYS;
     end else if (test_name == "ramp") begin
-      test_cases({"ramp", "ramp2"}, 10, READY_RANDOM, 80);
-      test_done = 1'b1;
+      names = {"ramp", "ramp2"};
+      gaps = 10;
+      percent = 80;
     end else if (test_name == "drift") begin
-      test_cases({"drift"}, 0, READY_RANDOM, 50);
-      test_done = 1'b1;
+      percent = 50;
     end else if (test_name == "scaling") begin
-      test_cases({"scaling"}, 20, READY_ALWAYS, 100);
-      test_done = 1'b1;
+      gaps = 20;
+      mode = READY_ALWAYS;
     end else if (test_name == "wrap") begin
-      test_cases({"wrap"}, 0, READY_RANDOM, 35);
-      test_done = 1'b1;
+      percent = 35;
     end else if (test_name == "framing") begin
-      test_cases({"framing"}, 5, READY_RANDOM, 90);
+      gaps = 5;
+      percent = 90;
+    end else begin
+      names = {};
+    end
+    if (names.size() != 0) begin
+      void'($value$plusargs("gap_percent=%d", gaps));
+      if ($value$plusargs("ready_percent=%d", percent)) begin
+        mode = READY_RANDOM;
+      end
+      test_cases(names, gaps, mode, percent);
+      if (test_name == "workload") begin
+        check(symbols_measured > 0, "no symbol was timed");
+        $display("FIGURE block_cycles %0d", worst_block_cycles);
+      end
       test_done = 1'b1;
     end
   end
