@@ -547,6 +547,24 @@ module katabatic_cir_tb;
   longint      first_ready_after_release = -1;
   bit          offered_at_release = 1'b0;
 
+  // outputs come from flip-flops, so each holds its value from just after one clock edge to the next
+  logic [67:0] early_outputs = '0;
+  bit          early_valid = 1'b0;
+  logic [8:0]  early_ring_outputs = '0;
+  bit          early_ring_valid = 1'b0;
+
+  always @(posedge clk) begin
+    #(drive_skew / 2.0);
+    early_outputs = {smp_ready, cir_tvalid, cir_tlast, irq, cir_tdata};
+    early_valid = rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    #(RING_SKEW / 2.0);
+    early_ring_outputs = {ring_out_valid, ring_out_data};
+    early_ring_valid = ring_rst_n;
+  end
+
   function automatic void compute_reset_state();
     frame_reset();
     stream_open = 1'b0;
@@ -616,6 +634,10 @@ module katabatic_cir_tb;
         offered_at_release = smp_valid;
       end
       rst_low_cycles = 0;
+
+      if (early_valid && {smp_ready, cir_tvalid, cir_tlast, irq, cir_tdata} !== early_outputs) begin
+        fail("an output on clk changed between clock edges");
+      end
 
       // sample port
       if (smp_ready && prev_smp_ready) begin
@@ -692,6 +714,9 @@ module katabatic_cir_tb;
       ring_idle_run = 0;
     end else begin
       ring_low_cycles = 0;
+      if (early_ring_valid && {ring_out_valid, ring_out_data} !== early_ring_outputs) begin
+        fail("an output on ring_clk changed between clock edges");
+      end
       if (ring_armed && ring_out_valid !== ring_valid_prev) begin
         fail("ring_out_valid does not repeat ring_in_valid one ring cycle later");
       end
@@ -1425,12 +1450,16 @@ module katabatic_cir_tb;
       ring_in_data = frame[index];
       ring_tick();
     end
+    pulse_ring_reset();
+    ring_release();
+  endtask
+
+  task automatic pulse_ring_reset();
     ring_in_valid = 1'b0;
     ring_rst_n = 1'b0;
     ring_wait(3);
     ring_rst_n = 1'b1;
     ring_wait(6);
-    ring_release();
   endtask
 
   task automatic test_reset_ring();
@@ -1444,7 +1473,7 @@ module katabatic_cir_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
 
-    // packet 1 runs through three ring resets
+    // packet 1 runs through three ring resets, the last one cutting a commit of code2
     play_case(0, 0);
     wait_accepted(1);
     clear_events(ALL_EVENTS);
@@ -1462,16 +1491,26 @@ module katabatic_cir_tb;
     check(cir_started == 0, "bench: packet 1 ended before the ring resets");
     check_config_registers(0, 1'b1, "register after ring_rst_n in a commit");
     wait_quiet(cir_total[0]);
-
-    // packet 2 still runs on the active configuration (short)
-    play_case(0, 0);
-    wait_quiet(2 * cir_total[0]);
     ring_wait(16);
     read_register(ADDR_STATUS, status);
-    check_byte(status, 8'h00, BUSY | WRITE_DROPPED | CONFIG_PENDING | ENGINE_ACTIVE, "STATUS after a commit cut by ring_rst_n");
+    check_byte(status, 8'h00, BUSY | WRITE_DROPPED | CONFIG_PENDING | ENGINE_ACTIVE,
+               "STATUS after a commit cut by ring_rst_n");
     read_register(ADDR_IRQ_STATUS, events);
     check((events & CONFIG_APPLIED) == 0, "CONFIG_APPLIED set by a commit cut by ring_rst_n");
-    check((events & CIR_READY) != 0, "CIR_READY clear after two CIRs");
+    check((events & CIR_READY) != 0, "CIR_READY clear after a CIR");
+
+    // packet 2 still runs on short; a commit of code2 during it stays pending through a ring reset
+    play_case(0, 0);
+    wait_accepted(beat_total[0] + last_packet_start(0) + 1);
+    write_config(1);
+    commit_config();
+    ring_acquire();
+    pulse_ring_reset();
+    ring_release();
+    check(cir_started == cir_total[0], "bench: packet 2 ended before the ring reset");
+    play_case(1, 1);
+    wait_quiet(2 * cir_total[0] + cir_total[1]);
+    ring_wait(16);
     read_register(ADDR_PACKET_COUNT, value);
     check_byte(value, 8'(cir_done_since_reset), 8'hFF, "PACKET_COUNT after ring_rst_n");
 
@@ -1569,6 +1608,15 @@ module katabatic_cir_tb;
     check_byte(values[0], pattern[5], 8'hFF, "BLOCK_COUNT after frames for other nodes");
     check_byte(values[1], pattern[6], kept_bits(6), "REF_EXP after frames for other nodes");
 
+    // a header right after a frame, with no idle cycle, is only data
+    ring_exchange({8'h80, 8'h05, 8'h03, 8'h80, 8'h06, 8'h07}, {8'hC0, 8'h05, 8'h03, 8'h80, 8'h06, 8'h07},
+                  "two write frames without an idle cycle");
+    read_registers(ADDR_BLOCK_COUNT, 4, values);
+    check_byte(values[0], 8'h03, 8'hFF, "BLOCK_COUNT written by a frame");
+    check_byte(values[1], 8'h80, kept_bits(6), "REF_EXP written by a header byte taken as data");
+    check_byte(values[2], 8'h06, 8'hFF, "AMPLITUDE written by an address byte taken as data");
+    check_byte(values[3], 8'h07, kept_bits(8), "AMPLITUDE written by a data byte");
+
     // commit while idle, then events and their clears; SATURATION is left out because the pattern code may saturate
     write_when_idle(ADDR_IRQ_ENABLE, 8'h00);
     clear_events(ALL_EVENTS);
@@ -1607,7 +1655,7 @@ module katabatic_cir_tb;
     read_register(ADDR_STATUS, status);
     check((status & WRITE_DROPPED) != 0, "WRITE_DROPPED clear after a cfg write while BUSY");
     read_register(ADDR_BLOCK_COUNT, value);
-    check_byte(value, pattern[5], 8'hFF, "BLOCK_COUNT written while BUSY");
+    check_byte(value, 8'h03, 8'hFF, "BLOCK_COUNT written while BUSY");
     write_register(ADDR_STATUS, WRITE_DROPPED);
     read_register(ADDR_STATUS, status);
     check_byte(status, COMPUTE_RESET | BUSY, COMPUTE_RESET | BUSY | WRITE_DROPPED, "STATUS after clearing WRITE_DROPPED while BUSY");
@@ -1688,6 +1736,15 @@ module katabatic_cir_tb;
         mode = READY_RANDOM;
       end
       test_cases(names, gaps, mode, percent);
+      if (test_name == "wrap" && case_override == "") begin
+        check(cfg_image[0][ADDR_BLOCK_COUNT] == 8'd1, "bench: case wrap needs a block count of 1");
+        cfg_image[0][ADDR_BLOCK_COUNT] = 8'd0;
+        strays_seen = 0;
+        configure_case(0);
+        play_case(0, 0);
+        wait_quiet(cir_done + cir_total[0]);
+        check_summary(0, 1, 1'b1, 1'b1);
+      end
       if (test_name == "workload") begin
         check(symbols_measured > 0, "no symbol was timed");
         $display("FIGURE block_cycles %0d", worst_block_cycles);
