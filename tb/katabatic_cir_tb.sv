@@ -907,11 +907,12 @@ module katabatic_cir_tb;
           raw_poll(ring_address, ring_mask, ring_value, ring_count, status);
           ring_result.push_back(status);
         end
-        default: begin
+        RING_EXCHANGE: begin
           values = ring_data[ring_count:$];
           ring_data = ring_data[0:ring_count - 1];
           raw_exchange(ring_data, values, ring_what);
         end
+        default: fail($sformatf("bench: unknown ring request %0d", ring_kind));
       endcase
       ring_pending = 1'b0;
     end
@@ -1417,6 +1418,8 @@ module katabatic_cir_tb;
     ring_release();
   endtask
 
+  // Any tail of this frame taken as a header would either write a register away from its reset value or be
+  // forwarded, so a node that parses it shows at the ports.
   task automatic ring_reset_then_frame();
     logic [7:0] frame [$];
     frame = {8'h80, 8'h05, 8'h80, 8'h05, 8'h80, 8'h06, 8'h2A, 8'h80, 8'h04, 8'h15, 8'hC4};
@@ -1439,6 +1442,8 @@ module katabatic_cir_tb;
     ring_release();
   endtask
 
+  // ring_rst_n falls a few ns after the edge that takes the commit byte, before the compute side can have copied
+  // the configuration, so the capture has to be discarded
   task automatic ring_reset_in_commit();
     logic [7:0] frame [$];
     frame = {HEADER_WRITE, ADDR_CTRL, COMMIT};
@@ -1529,7 +1534,6 @@ module katabatic_cir_tb;
     logic [7:0] value;
     logic [7:0] expected;
     start_up(1'b0);
-    ring_wait(100);
 
     // reset values over the whole map, in one burst
     read_registers(8'h00, 256, values);
@@ -1550,7 +1554,7 @@ module katabatic_cir_tb;
     check_byte(values[0], 8'h00, 8'hFF, "register FE in a wrapping burst");
     check_byte(values[1], 8'h00, 8'hFF, "register FF in a wrapping burst");
     check_byte(values[2], ID_VALUE, 8'hFF, "ID in a wrapping burst");
-    poll_status(8'hFF, 8'h00, 20, "STATUS when idle after reset", status);
+    poll_status(8'hFF, 8'h00, 100, "STATUS when idle after reset", status);
 
     // every cfg register reads back, in two patterns
     for (int round = 0; round < 2; round++) begin
