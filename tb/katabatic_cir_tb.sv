@@ -1504,7 +1504,7 @@ module katabatic_cir_tb;
     check((events & CONFIG_APPLIED) == 0, "CONFIG_APPLIED set by a commit cut by ring_rst_n");
     check((events & CIR_READY) != 0, "CIR_READY clear after a CIR");
 
-    // packet 2 still runs on short; a commit of code2 during it stays pending through a ring reset
+    // packet 2 still runs on short, and a commit of code2 during it stays pending through a ring reset
     play_case(0, 0);
     wait_accepted(beat_total[0] + last_packet_start(0) + 1);
     write_config(1);
@@ -1621,7 +1621,8 @@ module katabatic_cir_tb;
     check_byte(values[2], 8'h06, 8'hFF, "AMPLITUDE written by an address byte taken as data");
     check_byte(values[3], 8'h07, kept_bits(8), "AMPLITUDE written by a data byte");
 
-    // commit while idle, then events and their clears; SATURATION is left out because the pattern code may saturate
+    // commit while idle, then events and their clears
+    // SATURATION is left out of these checks, because the pattern code may saturate in its setup.
     write_when_idle(ADDR_IRQ_ENABLE, 8'h00);
     clear_events(ALL_EVENTS);
     commit_config();
@@ -1683,7 +1684,8 @@ module katabatic_cir_tb;
     poll_status(8'hFF, 8'h00, 20, "STATUS when idle after rst_n", status);
   endtask
 
-  // sequence; each test runs in its own process, which keeps the generated code of each one small
+  // sequence
+  // Each test runs in a process of its own, which keeps the code Verilator generates for each one small.
   bit    tests_started = 1'b0;
   bit    test_done = 1'b0;
   string known_tests [$] = '{"workload", "ramp", "drift", "scaling", "wrap", "framing", "backpressure", "commit",
