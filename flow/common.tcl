@@ -85,11 +85,25 @@ proc save_stage {folder} {
 proc report_stage {folder} {
   file mkdir $folder/reports
   set report $folder/reports/timing.txt
-  tee -file $report -quiet {report_worst_slack -max -digits 3}
-  tee -file $report -append -quiet {report_tns -max -digits 3}
-  tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 20 -format end -corner slow}
-  tee -file $folder/reports/paths.txt -quiet \
-    {report_checks -path_delay max -group_path_count 10 -fields {capacitance slew fanout net} -digits 3 -corner slow}
-  tee -file $folder/reports/area.txt -quiet {report_design_area}
-  tee -file $folder/reports/area.txt -append -quiet {report_cell_usage -verbose}
+  tee -quiet -file $report {report_worst_slack -max -digits 3}
+  tee -quiet -append -file $report {report_tns -max -digits 3}
+  tee -quiet -append -file $report {report_worst_slack -min -digits 3}
+
+  # Worst endpoints of all path groups, with their start points
+  set rows {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1] {
+    lappend rows [list [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  set file [open $folder/reports/worst_paths.txt w]
+  puts $file [format "%9s  %s" slack "start point -> end point"]
+  foreach row [lrange [lsort -real -index 0 $rows] 0 39] {
+    puts $file [format "%9.3f  %s -> %s" {*}$row]
+  }
+  close $file
+
+  tee -quiet -file $folder/reports/paths.txt \
+    {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {capacitance slew fanout} -digits 3}
+  tee -quiet -file $folder/reports/area.txt {report_design_area}
+  tee -quiet -append -file $folder/reports/area.txt {report_cell_usage -verbose}
 }

@@ -45,10 +45,39 @@ if {[llength $plain]} {
 }
 
 # Tie cells
-set tie_low_pin [get_lib_pins -of_objects [lindex [get_lib_cells [lindex $tie_low 0]] 0] -filter "name == [lindex $tie_low 1]"]
-set tie_high_pin [get_lib_pins -of_objects [lindex [get_lib_cells [lindex $tie_high 0]] 0] -filter "name == [lindex $tie_high 1]"]
-repair_tie_fanout -separation 2 -max_fanout 8 [lindex $tie_low_pin 0]
-repair_tie_fanout -separation 2 -max_fanout 8 [lindex $tie_high_pin 0]
+# Every flop has a reset pin, so each one without a reset needs a constant high.
+# One tie cell serves up to eight pins, taken in name order so that the bits of
+# one register share it, instead of one tie cell for every pin.
+proc share_ties {cell_and_port} {
+  lassign $cell_and_port cell port
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach tie [$::block getInsts] {
+    if {[$tie getMaster] ne $master} continue
+    set net [[$tie findITerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $tie} {
+        lappend loads [list [[$iterm getInst] getName] $iterm]
+      }
+    }
+    set loads [lsort -dictionary -index 0 $loads]
+    for {set first 8} {$first < [llength $loads]} {incr first 8} {
+      set name ${cell}_[incr count]
+      set copy [odb::dbInst_create $::block $master $name]
+      set copy_net [odb::dbNet_create $::block ${name}_net]
+      [$copy findITerm $port] connect $copy_net
+      foreach load [lrange $loads $first [expr {$first + 7}]] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+  }
+  puts "$cell: $count added"
+}
+share_ties $tie_high
+share_ties $tie_low
 
 # Outline
 # The core holds the cells as they stand now and the macros at the starting
@@ -259,13 +288,20 @@ proc snap {value {grid 0.01}} {
 # macro grid reaches several of them.
 set narrowest [tcl::mathfunc::min {*}[lmap name [concat $banks $codes $cirs] {lindex [macro_size $name] 0}]]
 set top_pitch [snap [expr {$core_width / ceil($core_width / ($narrowest / 4))}]]
+# At 4 um a strap carries up to 60 mA (15 mA/um in the technology LEF), far
+# more than its share of the block's current.
 set top_width 4.0
 
-# Over each SRAM, Metal5 straps cross its Metal4 supply pins; at this pitch each
-# pin gets at least five crossings of its own net.
+# Over each SRAM, Metal5 straps cross its Metal4 supply pins; at this pitch even
+# the short 47 um VDD! pins get two crossings of their own net.
 set sram_pitch 20.0
 set sram_width 2.0
 
+# Core grid
+# The rails reach the TopMetal1 straps by via stacks where these cross them.
+# Metal5 straps along the band would lie parallel to the rails and cut them off
+# from TopMetal1 (pdngen cannot repair those channels), so Metal5 serves the ring
+# and the SRAMs only. The ring, 16 um wide, fits the core margin.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
@@ -274,6 +310,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
+# SRAM grids
 define_pdn_grid -name sram -macro -cells $srams -grid_over_boundary -halo $macro_halo
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_width -pitch $sram_pitch -offset [expr {$sram_pitch / 2}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
