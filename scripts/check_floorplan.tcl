@@ -107,6 +107,7 @@ verdict [expr {[string match *code* [lindex $north_names 0]] && [string match *c
   [string match *cir* [lindex $north_names 2]] && [string match *code* [lindex $north_names 3]]}] \
   "north strip west to east: $north_names"
 foreach strip [list $south $north] {
+  if {![llength $strip]} continue
   set west [[[lindex $strip 0] getBBox] xMin]
   set east [[[lindex $strip end] getBBox] xMax]
   verdict [expr {$west == [$core xMin] && $east == [$core xMax]}] \
@@ -138,39 +139,43 @@ verdict [expr {$intruders == 0}] "$intruders cells inside a macro or its halo"
 proc channel {strip} {
   return [list [[[lindex $strip 1] getBBox] xMax] [[[lindex $strip 2] getBBox] xMin]]
 }
-set south_channel [channel $south]
-set north_channel [channel $north]
-set band [list [[[lindex $south 0] getBBox] yMax] [[[lindex $north 0] getBBox] yMin]]
-set misplaced {}
-set count 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  incr count
-  set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
-  if {![llength $boxes]} {
-    lappend misplaced "$name (unplaced)"
-    continue
-  }
-  set box [lindex $boxes 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set layer [[$box getTechLayer] getRoutingLevel]
-  if {$layer > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
-    lappend misplaced "$name (on [[$box getTechLayer] getName])"
-  } elseif {[string match smp_* $name]} {
-    if {[$box yMin] != [$die yMin] || $x < [lindex $south_channel 0] || $x > [lindex $south_channel 1]} {
+if {[llength $south] != 4 || [llength $north] != 4} {
+  verdict 0 "pin sides not checked: the strips are incomplete"
+} else {
+  set south_channel [channel $south]
+  set north_channel [channel $north]
+  set band [list [[[lindex $south 0] getBBox] yMax] [[[lindex $north 0] getBBox] yMin]]
+  set misplaced {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr count
+    set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+    if {![llength $boxes]} {
+      lappend misplaced "$name (unplaced)"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set layer [[$box getTechLayer] getRoutingLevel]
+    if {$layer > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+      lappend misplaced "$name (on [[$box getTechLayer] getName])"
+    } elseif {[string match smp_* $name]} {
+      if {[$box yMin] != [$die yMin] || $x < [lindex $south_channel 0] || $x > [lindex $south_channel 1]} {
+        lappend misplaced $name
+      }
+    } elseif {[string match cir_* $name] || $name eq "irq"} {
+      if {[$box yMax] != [$die yMax] || $x < [lindex $north_channel 0] || $x > [lindex $north_channel 1]} {
+        lappend misplaced $name
+      }
+    } elseif {[$box xMin] != [$die xMin] || $y < [lindex $band 0] || $y > [lindex $band 1]} {
       lappend misplaced $name
     }
-  } elseif {[string match cir_* $name] || $name eq "irq"} {
-    if {[$box yMax] != [$die yMax] || $x < [lindex $north_channel 0] || $x > [lindex $north_channel 1]} {
-      lappend misplaced $name
-    }
-  } elseif {[$box xMin] != [$die xMin] || $y < [lindex $band 0] || $y > [lindex $band 1]} {
-    lappend misplaced $name
   }
+  verdict [expr {[llength $misplaced] == 0}] "pin sides of $count pins: [llength $misplaced] misplaced [lrange $misplaced 0 9]"
 }
-verdict [expr {[llength $misplaced] == 0}] "pin sides of $count pins: [llength $misplaced] misplaced [lrange $misplaced 0 9]"
 
 # Scan flops
 set flops [all_registers -edge_triggered -cells]
