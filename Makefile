@@ -60,10 +60,12 @@ TRIAL := $(SYNTH)/trial
 OPF_DEPTHS := 16 32 48
 synth-trial: $(foreach depth,$(OPF_DEPTHS),$(TRIAL)/opfile_$(depth)/kc_opfile.v)
 	@for depth in $(OPF_DEPTHS); do \
-	  printf 'OPF_ENTRIES %s: ' $$depth; \
-	  grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(TRIAL)/opfile_$$depth/reports/cells.txt | awk '{print $$1 " cells, " $$2 " um2"}'; \
+	  awk -v depth=$$depth '/ cells$$/ {cells = $$1; area = $$2} / sg13g2_buf_/ {buffers += $$1} \
+	    END {printf "OPF_ENTRIES %s: %d cells (%d without buffers), %s um2\n", depth, cells, cells - buffers, area}' \
+	    $(TRIAL)/opfile_$$depth/reports/cells.txt; \
 	done | tee $(TRIAL)/summary.txt
 
+.PRECIOUS: $(TRIAL)/opfile_%/inputs.sha256 $(TRIAL)/opfile_%/kc_opfile.v
 $(TRIAL)/opfile_%/inputs.sha256: $(RTL) flow/synth.tcl $(SETTINGS) FORCE
 	$(stamp)
 

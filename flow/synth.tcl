@@ -30,6 +30,7 @@ foreach sram $srams {
   lappend slang_args --blackboxed-module $sram
 }
 read_slang {*}$slang_args {*}$rtl_files
+# Initial values mean nothing on silicon
 setattr -unset init
 hierarchy -check -top $top
 
@@ -38,7 +39,8 @@ scratchpad -set flatten.separator .
 synth -flatten -top $top -noabc
 chformal -remove
 delete t:\$print
-renames -wire
+# Flops take the names of the registers they drive
+yosys rename -wire
 opt -purge
 
 # Clock gates on wide enables
