@@ -1,4 +1,4 @@
-// Compute-domain side of the configuration and status transfers. A request
+// This is the clk side of the configuration and status transfers. A request
 // from the ring node first takes the transfer's kind, clear mask and
 // IRQ_ENABLE, then copies a commit into the shadow once the engine has stopped
 // reading it, and acknowledges three cycles later unless the ring domain was

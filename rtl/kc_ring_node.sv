@@ -1,9 +1,9 @@
-// Register ring node. Every byte is forwarded one cycle later, with the
-// header's hop count or done bit updated and, in a read frame that we own, the
-// data bytes replaced by register contents. Writes of COMMIT or IRQ_STATUS
-// start a four-phase transfer of the registers to the clk domain, and BUSY
-// holds until that handshake is back at idle, while a second handshake brings
-// the clk domain's status snapshot back.
+// The ring node forwards every byte one cycle later, updating the header's
+// hop count or done bit and, in a read frame that we own, replacing the data
+// bytes with register contents. Writes of COMMIT or IRQ_STATUS start a
+// four-phase transfer of the registers to the clk domain, and BUSY holds until
+// that handshake is back at idle. A second handshake brings the clk domain's
+// status snapshot back.
 
 module kc_ring_node (
   input  logic         ring_clk,
