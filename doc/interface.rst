@@ -197,8 +197,10 @@ A node takes a header only after an idle cycle. After ``ring_rst_n`` is
 released it neither parses nor forwards anything until it has seen
 ``ring_in_valid`` low for one cycle, so the tail of a frame that a reset cut is
 never forwarded and never parsed as a header, either by this node or by the
-next one. A frame that starts in the first cycle after the reset ends is
-therefore dropped whole.
+next one. The reset is released through a two-flop synchronizer, so a frame
+that starts in the first or second ``ring_clk`` cycle after ``ring_rst_n``
+rises is dropped whole, and a frame is taken from the third cycle on if the
+cycle before it was idle.
 
 Register map
 ~~~~~~~~~~~~
@@ -362,8 +364,9 @@ Where requests meet on one register or resource, the outcome is:
    * - a new packet against an unread CIR
      - the first beat waits until ``cir_tlast`` has been accepted
    * - a commit whose capture is cut by a ring reset
-     - discarded; the active configuration stays in use and no configuration
-       is pending
+     - discarded, and the active configuration stays in use; an older pending
+       configuration survives only if the clk side had not yet begun to copy
+       the new one into the shadow
 
 Resets
 ------
@@ -386,7 +389,7 @@ Resets
        the request for a full transfer with its registers as they stand
    * - ``ring_rst_n`` alone
      - keeps running with its active configuration and any pending shadow; a
-       capture cut by the reset is discarded
+       capture cut by the reset is discarded, as in the table above
      - returns to reset: registers take their reset values, ``ring_out_valid``
        goes low, and the node waits for an idle cycle; the status snapshot is
        refreshed after release
@@ -395,7 +398,7 @@ No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready`` is low, ``cir_tvalid`` is low, and the ring node ignores its
 input. After ``rst_n`` is released, ``smp_ready`` stays low until the
 configuration has arrived and its code setup is done, so a beat in the first
-cycle after the reset ends waits. A ring frame in the first cycle after
+cycle after the reset ends waits. A ring frame in the first two cycles after
 ``ring_rst_n`` is released is dropped, as above.
 
 Scan
