@@ -66,6 +66,21 @@ proc check_constraints {report} {
   }
 }
 
+# Every supply pin of every instance is on a net
+proc check_supplies {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $floating]} {
+    error "[llength $floating] supply pins are unconnected: [lrange $floating 0 9]"
+  }
+}
+
 proc load_design {odb sdc} {
   read_libraries
   read_db $odb

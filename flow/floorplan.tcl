@@ -321,17 +321,7 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $out/reports/power_grid_$net.txt
 }
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-if {[llength $floating]} {
-  error "[llength $floating] supply pins are unconnected: [lrange $floating 0 9]"
-}
+check_supplies
 
 # Reports and checkpoint
 check_constraints $out/reports/check_setup.txt

@@ -7,7 +7,6 @@ file mkdir $out/reports
 load_design $::env(FLOORPLAN_ODB) $::env(SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set block [ord::get_db_block]
 
 # Port buffers
 # buffer_ports leaves out the inputs under case analysis, so scan_en and
@@ -28,11 +27,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -placement
 
 # Detailed placement
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Supplies of the new cells
+global_connect
+check_supplies
 
 # Reports and checkpoint
 check_constraints $out/reports/check_setup.txt
