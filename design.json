@@ -68,6 +68,7 @@
       "+test=commit",
       "+test=reset_compute",
       "+test=reset_ring",
+      "+test=capture",
       "+test=ring"
     ]
   },

@@ -175,7 +175,7 @@ def case_scaling():
 
 def case_wrap():
     code = ternary_code(105)
-    config = km.Config(block_count=1, ref_exp=14, amplitude=0x2000, irq_enable=IRQ_ALL, code=code,
+    config = km.Config(block_count=1, ref_exp=12, amplitude=0x2000, irq_enable=IRQ_ALL, code=code,
                        delay_start=delay_field(20.0), phase_start=0x3000)
     rng = np.random.default_rng(1005)
     return config, packet_beats(config, code, [(5.0, 0.4 * np.exp(0.8j)), (300.0, 1.0)], rng)
@@ -229,11 +229,44 @@ def case_short():
 
 
 def case_code2():
-    _, beats = case_short()
-    config = short_config(ternary_code(108))
-    config.amplitude = 0x1555
-    config.ref_exp = 11
+    # whole delay past 380, start values apart from short's, and E two below REF_EXP
+    code = ternary_code(108)
+    config = km.Config(block_count=2, ref_exp=15, amplitude=0x1555, irq_enable=IRQ_ALL, code=code,
+                       delay_start=delay_field(450.3), delay_step=delay_field(-0.2),
+                       phase_start=0xA400, phase_step=0x1300)
+    paths = [(60.0, 1.0), (330.4, 0.6 * np.exp(-0.9j))]
+    rng = np.random.default_rng(1008)
+    return config, packet_beats(config, code, paths, rng)
+
+
+def case_dropped():
+    config = km.Config(block_count=255, ref_exp=14, amplitude=0x2000, irq_enable=IRQ_ALL, code=ternary_code(109))
+    rng = np.random.default_rng(1009)
+    noise = lambda: [(int(i), int(q)) for i, q in rng.integers(-3000, 3001, size=(4, 2))]
+    beats = []
+
+    # two packets of 255 dropped symbols, the first two beats long and the others one beat
+    for _ in range(2):
+        beats += [km.Beat(noise(), first=True), km.Beat(noise(), last=True)]
+        beats += [km.Beat(noise(), last=True) for _ in range(config.block_count - 1)]
     return config, beats
+
+
+def case_lone():
+    # a packet that starts from idle with a beat carrying both smp_first and smp_last
+    config = km.Config(block_count=2, ref_exp=14, amplitude=0x2000, irq_enable=IRQ_ALL, code=ternary_code(109))
+    rng = np.random.default_rng(1011)
+    noise = lambda: [(int(i), int(q)) for i, q in rng.integers(-3000, 3001, size=(4, 2))]
+    return config, [km.Beat(noise(), first=True, last=True), km.Beat(noise(), last=True)]
+
+
+def case_rounding():
+    # REF_EXP 20 above E, so every aligned output rounds to zero
+    code = ternary_code(110)
+    config = km.Config(block_count=1, ref_exp=34, amplitude=0x2000, irq_enable=IRQ_ALL, code=code,
+                       delay_start=delay_field(131.6), phase_start=0x6A00)
+    rng = np.random.default_rng(1010)
+    return config, packet_beats(config, code, [(25.0, 1.0), (410.2, 0.7 * np.exp(2.2j))], rng)
 
 
 CASES = {
@@ -246,6 +279,9 @@ CASES = {
     "framing": case_framing,
     "short": case_short,
     "code2": case_code2,
+    "dropped": case_dropped,
+    "lone": case_lone,
+    "rounding": case_rounding,
 }
 
 # code2 writes its zero elements as 10 to cover the second encoding of zero

@@ -146,6 +146,8 @@ module katabatic_cir_tb;
   int     cir_done = 0;
   int     cir_done_since_reset = 0;
   int     symbols_measured = 0;
+  int     symbols_at_reset = 0;
+  int     symbols_at_case = 0;
   int     worst_block_cycles = 0;
   int     gap_percent = 0;
 
@@ -322,9 +324,15 @@ module katabatic_cir_tb;
     return count;
   endfunction
 
-  // expected CIRs, in stream order
+  // expected CIRs, in stream order; slot -1 is the zero CIR of a packet whose symbols were all dropped
+  localparam int ZERO_CIR = -1;
+
   int expect_slot [$];
   int expect_index [$];
+
+  function automatic string expect_name(input int slot);
+    return (slot == ZERO_CIR) ? "all-dropped" : slot_case[slot];
+  endfunction
 
   task automatic expect_case(input int slot);
     for (int index = 0; index < cir_total[slot]; index++) begin
@@ -570,6 +578,7 @@ module katabatic_cir_tb;
     stream_open = 1'b0;
     cir_lag = 0;
     cir_done_since_reset = 0;
+    symbols_at_reset = symbols_measured;
     prev_smp_ready = 1'b0;
     prev_cir_valid = 1'b0;
     prev_cir_ready = 1'b0;
@@ -585,11 +594,11 @@ module katabatic_cir_tb;
     if (expect_slot.size() != 0) begin
       slot = expect_slot[0];
       index = expect_index[0];
-      expected = cir_words[slot][index * LAGS + cir_lag];
+      expected = (slot == ZERO_CIR) ? '0 : cir_words[slot][index * LAGS + cir_lag];
       checks++;
       if (cir_tdata !== expected) begin
         if (lag_errors < 6) begin
-          $display("  %s CIR %0d lag %0d: I %0d Q %0d, expected I %0d Q %0d", slot_case[slot], index, cir_lag,
+          $display("  %s CIR %0d lag %0d: I %0d Q %0d, expected I %0d Q %0d", expect_name(slot), index, cir_lag,
                    $signed(cir_tdata[63:32]), $signed(cir_tdata[31:0]), $signed(expected[63:32]),
                    $signed(expected[31:0]));
         end
@@ -601,7 +610,7 @@ module katabatic_cir_tb;
     if (cir_lag == LAGS) begin
       if (expect_slot.size() != 0) begin
         if (lag_errors != 0) begin
-          fail($sformatf("%s CIR %0d: %0d of %0d lags differ", slot_case[expect_slot[0]], expect_index[0],
+          fail($sformatf("%s CIR %0d: %0d of %0d lags differ", expect_name(expect_slot[0]), expect_index[0],
                          lag_errors, LAGS));
         end
         void'(expect_slot.pop_front());
@@ -702,7 +711,10 @@ module katabatic_cir_tb;
   int   ring_low_cycles = 0;
   int   ring_idle_run = 0;
   bit   ring_armed = 1'b0;
+  bit   ring_pulse = 1'b0;
   logic ring_valid_prev = 1'b0;
+
+  always @(negedge ring_rst_n) ring_pulse = 1'b1;
 
   always @(negedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -710,6 +722,10 @@ module katabatic_cir_tb;
       if (ring_low_cycles >= 3 && ring_out_valid) begin
         fail("ring_out_valid high while ring_rst_n is low");
       end
+      ring_armed = 1'b0;
+      ring_idle_run = 0;
+    end else if (ring_pulse) begin
+      ring_low_cycles = 0;
       ring_armed = 1'b0;
       ring_idle_run = 0;
     end else begin
@@ -729,6 +745,7 @@ module katabatic_cir_tb;
         ring_armed = 1'b1;
       end
     end
+    ring_pulse = 1'b0;
     ring_valid_prev = ring_in_valid;
   end
 
@@ -1138,7 +1155,11 @@ module katabatic_cir_tb;
     check({counts[3], counts[2]} == 16'(sat_cir),
           $sformatf("%s: SAT_COUNT_CIR %0d, expected %0d", name, {counts[3], counts[2]}, sat_cir));
     check(counts[4] == 8'(drops), $sformatf("%s: DROP_COUNT %0d, expected %0d", name, counts[4], drops));
-    check_byte(counts[5], 8'(sum_words[slot][5]), 8'h3F, $sformatf("%s: LAST_EXPONENT", name));
+    // A case that accumulates no symbol leaves LAST_EXPONENT as the one before had it, unless nothing did since
+    // reset.
+    if (symbols_measured > symbols_at_case || symbols_measured == symbols_at_reset) begin
+      check_byte(counts[5], 8'(sum_words[slot][5]), 8'h3F, $sformatf("%s: LAST_EXPONENT", name));
+    end
     check_byte(counts[6], 8'(cir_done_since_reset), 8'hFF, $sformatf("%s: PACKET_COUNT", name));
     expected = CONFIG_APPLIED;
     if (cir_total[slot] != 0) expected |= CIR_READY;
@@ -1173,6 +1194,7 @@ module katabatic_cir_tb;
       load_case(0, names[index]);
       cuts_seen = 0;
       strays_seen = 0;
+      symbols_at_case = symbols_measured;
       configure_case(0);
       play_case(0, 0);
       wait_quiet(cir_done + cir_total[0]);
@@ -1442,20 +1464,43 @@ module katabatic_cir_tb;
     ring_release();
   endtask
 
-  // ring_rst_n falls a few ns after the edge that takes the commit byte, before the compute side can have copied
-  // the configuration, so the capture has to be discarded
-  task automatic ring_reset_in_commit();
+  // commit frame whose last byte is taken at the ring edge this task returns after
+  task automatic send_commit_frame();
     logic [7:0] frame [$];
     frame = {HEADER_WRITE, ADDR_CTRL, COMMIT};
-    ring_acquire();
     raw_wait_transfer();
     ring_tick();
     foreach (frame[index]) begin
       ring_in_valid = 1'b1;
       ring_in_data = frame[index];
-      ring_tick();
+      if (index + 1 < frame.size()) begin
+        ring_tick();
+      end
     end
-    pulse_ring_reset();
+    @(posedge ring_clk);
+  endtask
+
+  // ends the commit frame and waits until offset ns after the edge that took its last byte
+  task automatic wait_after_commit(input real offset);
+    if (offset > RING_SKEW) begin
+      #(RING_SKEW);
+      ring_in_valid = 1'b0;
+      #(offset - RING_SKEW);
+    end else begin
+      #(offset);
+    end
+    ring_in_valid = 1'b0;
+  endtask
+
+  // ring_rst_n falls offset ns after the edge that takes the commit byte
+  task automatic ring_reset_in_commit(input real offset);
+    ring_acquire();
+    send_commit_frame();
+    wait_after_commit(offset);
+    ring_rst_n = 1'b0;
+    ring_wait(3);
+    ring_rst_n = 1'b1;
+    ring_wait(6);
     ring_release();
   endtask
 
@@ -1478,7 +1523,7 @@ module katabatic_cir_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
 
-    // packet 1 runs through three ring resets, the last one cutting a commit of code2
+    // packet 1 runs through four ring resets, the last two cutting commits of code2
     play_case(0, 0);
     wait_accepted(1);
     clear_events(ALL_EVENTS);
@@ -1492,7 +1537,13 @@ module katabatic_cir_tb;
     read_register(ADDR_BLOCK_COUNT, value);
     check_byte(value, 8'h5A, 8'hFF, "BLOCK_COUNT written after ring_rst_n");
     write_config(1);
-    ring_reset_in_commit();
+    ring_reset_in_commit(RING_SKEW);
+    check_config_registers(0, 1'b1, "register after ring_rst_n in a commit");
+
+    // At 18 ns the compute side has already seen the request, but it copies the registers after the reset has
+    // cleared them. Only the check three cycles after the copy keeps these reset values out of packet 2.
+    write_config(1);
+    ring_reset_in_commit(18.0);
     check(cir_started == 0, "bench: packet 1 ended before the ring resets");
     check_config_registers(0, 1'b1, "register after ring_rst_n in a commit");
     wait_quiet(cir_total[0]);
@@ -1523,6 +1574,83 @@ module katabatic_cir_tb;
     write_config(0);
     commit_config();
     poll_events(CONFIG_APPLIED, CONFIG_APPLIED, 150, "CONFIG_APPLIED after a commit while idle", events);
+  endtask
+
+  // A packet of short symbols, all dropped, streams a zero CIR after the active BLOCK_COUNT of them, so it shows
+  // which configuration is in use. The first symbol is two beats long, and the others one beat.
+  task automatic probe_block_count(input int blocks);
+    expect_slot.push_back(ZERO_CIR);
+    expect_index.push_back(0);
+    packet_blocks.push_back(blocks);
+    beat_queue.push_back({1'b1, 1'b0, $urandom, $urandom, $urandom, $urandom});
+    repeat (blocks) begin
+      beat_queue.push_back({1'b0, 1'b1, $urandom, $urandom, $urandom, $urandom});
+    end
+    wait_quiet(cir_done + 1);
+  endtask
+
+  // rst_n falls offset ns after the edge that takes the commit byte
+  task automatic compute_reset_in_commit(input real offset);
+    ring_acquire();
+    send_commit_frame();
+    wait_after_commit(offset);
+    rst_n = 1'b0;
+    ring_wait(2);
+    ring_release();
+    release_compute_reset();
+  endtask
+
+  // commits cut by either reset at offsets across the capture
+  task automatic test_capture();
+    logic [7:0] status;
+    logic [7:0] events;
+    int         blocks [2];
+    int         active;
+    real        offset;
+    // code2 with three symbols a packet, so that a probe tells short, code2 and the reset values apart
+    load_case(0, "short");
+    load_case(1, "code2");
+    cfg_image[1][ADDR_BLOCK_COUNT] = 8'd3;
+    blocks[0] = blocks_of(0);
+    blocks[1] = blocks_of(1);
+    check(blocks[0] != blocks[1] && blocks[0] != 1 && blocks[1] != 1,
+          "bench: the two block counts must differ from each other and from the reset value");
+    start_up(1'b0);
+    configure_case(0);
+    poll_status(BUSY | CONFIG_PENDING | ENGINE_ACTIVE, 8'h00, POLL_LIMIT, "STATUS after the first commit", status);
+    active = 0;
+
+    // Each commit of the other configuration is cut by ring_rst_n, 3.5 to 59.5 ns after its last byte. Either the
+    // active configuration stays, or the new one is applied whole, and CONFIG_APPLIED tells which.
+    for (int attempt = 0; attempt < 9; attempt++) begin
+      offset = 3.5 + 7.0 * attempt;
+      clear_events(ALL_EVENTS);
+      write_config(1 - active);
+      ring_reset_in_commit(offset);
+      ring_wait(16);
+      poll_status(BUSY | CONFIG_PENDING | ENGINE_ACTIVE, 8'h00, POLL_LIMIT, "STATUS after a commit cut by ring_rst_n",
+                  status);
+      read_register(ADDR_IRQ_STATUS, events);
+      if ((events & CONFIG_APPLIED) != 0) begin
+        active = 1 - active;
+      end
+      $display("commit cut by ring_rst_n %.1f ns after its last byte, configuration %s", offset,
+               slot_case[active]);
+      probe_block_count(blocks[active]);
+    end
+
+    // rst_n at 29 or 36 ns falls after the copy and before the acknowledge, whatever the phase between the clocks.
+    // The compute domain has to come back with the ring registers all the same.
+    write_config(0);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      compute_reset_in_commit(attempt == 0 ? 29.0 : 36.0);
+      await_compute_ready();
+      probe_block_count(blocks[0]);
+    end
+    clear_events(ALL_EVENTS);
+    play_case(0, 0);
+    wait_quiet(cir_done + cir_total[0]);
+    check_summary(0, 1, 1'b0, 1'b0);
   endtask
 
   // register map and ring protocol
@@ -1682,6 +1810,61 @@ module katabatic_cir_tb;
     await_compute_ready();
     clk_wait(4000);
     poll_status(8'hFF, 8'h00, 20, "STATUS when idle after rst_n", status);
+
+    // test mode with scan_en low, where both reset pins bypass their synchronizers
+    test_mode = 1'b1;
+    ring_wait(2);
+    read_register(ADDR_ID, value);
+    check_byte(value, ID_VALUE, 8'hFF, "ID in test mode");
+    write_when_idle(ADDR_BLOCK_COUNT, 8'h5A);
+    read_register(ADDR_BLOCK_COUNT, value);
+    check_byte(value, 8'h5A, 8'hFF, "BLOCK_COUNT written in test mode");
+    ring_pulse_between_edges();
+    read_register(ADDR_BLOCK_COUNT, value);
+    check_byte(value, reset_value(ADDR_BLOCK_COUNT), 8'hFF, "BLOCK_COUNT after a ring_rst_n pulse in test mode");
+    assert_compute_reset();
+    poll_status(COMPUTE_RESET, COMPUTE_RESET, 20, "COMPUTE_RESET while rst_n is low in test mode", status);
+    release_compute_reset();
+    await_compute_ready();
+    queue_stray_beats(2);
+    wait_quiet(0);
+    poll_events(STRAY_BEAT, STRAY_BEAT, 12, "STRAY_BEAT in test mode", events);
+    test_mode = 1'b0;
+    ring_wait(2);
+    read_register(ADDR_ID, value);
+    check_byte(value, ID_VALUE, 8'hFF, "ID after test mode");
+  endtask
+
+  // A ring_rst_n pulse that fits between two ring edges, in the middle of a read frame. In test mode the node
+  // resets at once and is out of reset at the next edge, so a frame after one idle cycle is answered, which a
+  // synchronized release two edges later would drop.
+  task automatic ring_pulse_between_edges();
+    logic [7:0] frame [$];
+    logic [7:0] reply [$];
+    ring_acquire();
+    ring_tick();
+    frame = {8'h00, ADDR_ID, 8'h00, 8'h00, 8'h00, 8'h00};
+    foreach (frame[index]) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[index];
+      ring_tick();
+    end
+    check(ring_out_valid === 1'b1, "bench: no ring byte in flight before the ring_rst_n pulse");
+    #(5.0);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    #(1.0);
+    check(ring_out_valid === 1'b0, "ring_out_valid still high 1 ns after ring_rst_n fell in test mode");
+    #(4.0);
+    ring_rst_n = 1'b1;
+    frame = {8'h00, ADDR_ID, 8'h00};
+    ring_frame(frame, reply);
+    checks++;
+    if (reply.size() != 3 || reply[0] !== HEADER_DONE || reply[2] !== ID_VALUE) begin
+      fail("read frame after one idle cycle past a ring_rst_n pulse in test mode was not answered");
+    end
+    ring_wait(4);
+    ring_release();
   endtask
 
   // sequence
@@ -1689,7 +1872,7 @@ module katabatic_cir_tb;
   bit    tests_started = 1'b0;
   bit    test_done = 1'b0;
   string known_tests [$] = '{"workload", "ramp", "drift", "scaling", "wrap", "framing", "backpressure", "commit",
-                             "reset_compute", "reset_ring", "ring"};
+                             "reset_compute", "reset_ring", "capture", "ring"};
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1720,7 +1903,7 @@ module katabatic_cir_tb;
     if (test_name == "workload") begin
       mode = READY_ALWAYS;
     end else if (test_name == "ramp") begin
-      names = {"ramp", "ramp2"};
+      names = {"ramp", "ramp2", "rounding"};
       gaps = 10;
       percent = 80;
     end else if (test_name == "drift") begin
@@ -1731,6 +1914,7 @@ module katabatic_cir_tb;
     end else if (test_name == "wrap") begin
       percent = 35;
     end else if (test_name == "framing") begin
+      names = {"dropped", "framing", "lone"};
       gaps = 5;
       percent = 90;
     end else begin
@@ -1787,6 +1971,14 @@ module katabatic_cir_tb;
     wait (tests_started);
     if (test_name == "reset_ring") begin
       test_reset_ring();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : capture_run
+    wait (tests_started);
+    if (test_name == "capture") begin
+      test_capture();
       test_done = 1'b1;
     end
   end
