@@ -18,6 +18,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set constraints [file dirname [file normalize [info script]]]
 source $constraints/ports.tcl
 
+# Loads
+set_load 0.010 $sample_outputs
+set_load 0.030 $cir_outputs
+set_load 0.020 $ring_outputs
+set_load 0.020 [get_ports {scan_out[*]}]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]

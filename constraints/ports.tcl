@@ -1,4 +1,4 @@
-# Katabatic-CIR constraints common to both modes, sourced by func.sdc and shift.sdc
+# Port groups, drivers and derates of both modes
 
 # Clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -21,12 +21,8 @@ set compute_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_ou
 set ring_scan_inputs [get_ports {scan_in[7]}]
 set ring_scan_outputs [get_ports {scan_out[7]}]
 
-# Drivers and loads
+# Drivers
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 $sample_outputs
-set_load 0.030 $cir_outputs
-set_load 0.020 $ring_outputs
-set_load 0.020 [get_ports {scan_out[*]}]
 set_max_fanout 8 [current_design]
 
 # Derates

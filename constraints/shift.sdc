@@ -20,6 +20,10 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set constraints [file dirname [file normalize [info script]]]
 source $constraints/ports.tcl
 
+# Loads
+# The tester loads every output alike.
+set_load 0.020 [all_outputs]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
