@@ -296,7 +296,7 @@ module kc_sequencer (
 
   assign start_now = packet_start && (state == STATE_IDLE || state == STATE_BEATS);
   assign acc_done = state == STATE_ACC_WAIT && !acc_busy;
-  assign symbol_over = (state == STATE_BEATS && symbol_dropped) || acc_done;
+  assign symbol_over = ((state == STATE_BEATS || start_now) && symbol_dropped) || acc_done;
   assign base_remaining = start_now ? symbols_minus_one : remaining;
   assign base_written = start_now ? 1'b0 : written;
   assign packet_over = symbol_over && base_remaining == 8'd0;
