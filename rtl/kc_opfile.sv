@@ -99,7 +99,7 @@ module kc_opfile #(
     entry_read = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (rd_valid) begin
-        entry_read[rd_half][rd_index[lane]] = 1'b1;
+        entry_read[rd_half] = entry_read[rd_half] | (HALF_ENTRIES'(1) << rd_index[lane]);
       end
     end
   end
