@@ -59,13 +59,14 @@ set abc_load_ff 6.0
 set utilization 0.53
 set aspect 4.0
 set core_margin 20.0
+# The halo keeps cells out of the strip of wiring in front of each SRAM's pin
+# row, and the gap keeps the shapes on neighbouring SRAM edges apart.
 set macro_halo 12.0
 set macro_gap 4.0
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set scan_cell sg13g2_sdfrbpq_1
 
 # Placement
 set port_buffer sg13g2_buf_2
