@@ -14,6 +14,8 @@ module katabatic_cir_tb;
   localparam int FULL_RATE_LOAD = 2 * (SYMBOL_BEATS - 1);
   localparam int TRANSFORM_CYCLES_MIN = 6144;
   localparam int SETUP_CYCLES_MIN = 2560;
+  // code setup: clk cycles from an accepted cir_tlast beat to smp_ready, with a configuration pending
+  localparam int SETUP_CYCLES = 3137;
   localparam int STALL_LIMIT = 24000;
   localparam int WATCHDOG_CYCLES = 180000;
   localparam int ERROR_LIMIT = 25;
@@ -326,6 +328,7 @@ module katabatic_cir_tb;
 
   // expected CIRs, in stream order; slot -1 is the zero CIR of a packet whose symbols were all dropped
   localparam int ZERO_CIR = -1;
+  localparam longint NO_CYCLE = -1;
 
   int expect_slot [$];
   int expect_index [$];
@@ -437,6 +440,7 @@ module katabatic_cir_tb;
   int     strays_seen = 0;
   longint packet_first_cycles [$];
   longint tlast_cycles [$];
+  longint ready_after_tlast [$];
 
   // symbol timing
   bit     measure_armed = 1'b0;
@@ -636,6 +640,9 @@ module katabatic_cir_tb;
         if (irq) fail("irq high while rst_n is low");
       end
       compute_reset_state();
+      while (ready_after_tlast.size() < tlast_cycles.size()) begin
+        ready_after_tlast.push_back(NO_CYCLE);
+      end
     end else begin
       if (rst_low_cycles != 0) begin
         release_cycle = cycle;
@@ -654,6 +661,9 @@ module katabatic_cir_tb;
       end
       if (smp_ready && first_ready_after_release < 0) begin
         first_ready_after_release = cycle;
+      end
+      if (smp_ready && ready_after_tlast.size() < tlast_cycles.size()) begin
+        ready_after_tlast.push_back(cycle);
       end
       if (measure_armed && cycle > measure_last_beat && (smp_ready || cir_tvalid)) begin
         measure_end();
@@ -1224,14 +1234,22 @@ module katabatic_cir_tb;
     check_summary(0, 2, 1'b1, 1'b0);
   endtask
 
-  // a packet that follows a new configuration waits at least for the forward transform of the code
+  // A configuration pending at the end of a CIR is taken when its cir_tlast beat is accepted, so smp_ready rises
+  // exactly SETUP_CYCLES later. The next packet's first beat is offered by then and is accepted in that cycle.
   function automatic void check_setup_gap(input int packet, input int cir);
-    if (packet >= packet_first_cycles.size() || cir >= tlast_cycles.size()) begin
-      fail($sformatf("bench: packet %0d or CIR %0d not seen", packet, cir));
+    longint setup;
+    if (packet >= packet_first_cycles.size() || cir >= ready_after_tlast.size()) begin
+      fail($sformatf("bench: packet %0d or smp_ready after CIR %0d not seen", packet, cir));
+    end else if (ready_after_tlast[cir] == NO_CYCLE) begin
+      fail($sformatf("bench: rst_n fell between CIR %0d and smp_ready", cir));
     end else begin
-      check(packet_first_cycles[packet] - tlast_cycles[cir] >= SETUP_CYCLES_MIN,
-            $sformatf("packet %0d began %0d cycles after the previous cir_tlast, too soon for its code setup", packet,
-                      packet_first_cycles[packet] - tlast_cycles[cir]));
+      setup = ready_after_tlast[cir] - tlast_cycles[cir];
+      check(setup == SETUP_CYCLES,
+            $sformatf("smp_ready rose %0d cycles after the cir_tlast beat of CIR %0d, expected %0d for the code setup",
+                      setup, cir, SETUP_CYCLES));
+      check(packet_first_cycles[packet] == ready_after_tlast[cir],
+            $sformatf("packet %0d began %0d cycles after smp_ready rose with its first beat offered", packet,
+                      packet_first_cycles[packet] - ready_after_tlast[cir]));
     end
   endfunction
 
@@ -1566,6 +1584,7 @@ module katabatic_cir_tb;
     check(cir_started == cir_total[0], "bench: packet 2 ended before the ring reset");
     play_case(1, 1);
     wait_quiet(2 * cir_total[0] + cir_total[1]);
+    check_setup_gap(2 * packets_in(0), 2 * cir_total[0] - 1);
     ring_wait(16);
     read_register(ADDR_PACKET_COUNT, value);
     check_byte(value, 8'(cir_done_since_reset), 8'hFF, "PACKET_COUNT after ring_rst_n");
