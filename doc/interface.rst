@@ -152,7 +152,10 @@ stays low until the symbol's last lag has been written into the CIR memory, and
 rises in the next cycle if the packet has more symbols. After the packet's last
 symbol, ``cir_tvalid`` rises in that cycle instead. The first beat of the next
 packet is accepted only after the previous CIR's ``cir_tlast`` beat has been
-accepted and any pending configuration has been applied.
+accepted and any pending configuration has been applied. When a configuration
+is pending at the end of a packet, its code setup starts at once, and
+``smp_ready`` is next high exactly 3,137 cycles after the cycle in which the
+``cir_tlast`` beat is accepted. Without one it is high three cycles after.
 
 CIR stream
 ----------

@@ -100,7 +100,8 @@ zeros at samples ``4i+1`` to ``4i+3``, with Q zero, writes zeros to positions
 508 to 1,023, and the forward FFT runs on it. A store pass then reads the
 bit-reversed result and writes ``conj(C[k])`` in natural order to the code
 spectrum memories, four bins per cycle. The code transform keeps its own
-exponent ``E_c`` and peak ``B_C``. Setup takes about 3,100 cycles.
+exponent ``E_c`` and peak ``B_C``. Setup takes about 3,100 cycles, and the
+interface document gives the exact figure seen at the ports.
 
 Numbers
 -------
