@@ -1,0 +1,42 @@
+# Settings of the stages after placement, by stage
+
+# Scan
+set scan_chains 8
+set scan_ring_chain 7
+set scan_flop_pattern sg13g2_sdfrbpq_*
+set scan_port_buffer sg13g2_buf_2
+# Chains snake along horizontal stripes of the band in columns this wide.
+set scan_column 20.0
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree, so no buffer drives more than
+# eight sinks.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+# SRAM inputs need 0.35 to 1.07 ns of hold, so their clock pins run ahead of the
+# launching flops by at least 0.8 ns (slow) and 0.35 ns (fast); we aim above
+# both to cover the flops' own spread.
+set sram_clock_pins {A_CLK B_CLK}
+set sram_advance {slow 0.9 fast 0.42}
+set sram_spine_buffer sg13g2_buf_16
+set sram_leaf_buffer sg13g2_buf_8
+set sram_spine_step 400.0
+set clock_delay_cell sg13g2_dlygate4sd3_1
+set hold_margin 0.03
+
+# Routing
+# Crowding Metal2 slows detailed routing most, so global routing leaves more of
+# it and of Metal3 free than of the upper layers.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_bottom_layer Metal1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+set antenna_iterations 5
+set extraction_rules $platform/rcx_patterns.rules
+
+# Fill
+# Plain filler cells only: the decap cells break M1.b on this kit.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
