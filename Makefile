@@ -100,3 +100,6 @@ check: $(PLACE)/$(TOP).odb
 
 clean:
 	rm -rf $(SYNTH) $(FLOORPLAN) $(PLACE)
+
+# Stages after placement and other targets
+include $(wildcard flow/*.mk)
