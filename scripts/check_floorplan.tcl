@@ -44,9 +44,11 @@ if {$property eq "NULL"} {
 }
 
 # Outline
-set aspect [expr {$core_width / $core_height}]
-verdict [expr {abs($aspect - 4.0) <= 0.04}] [format "core %.2f x %.2f um, aspect %.3f (4:1)" $core_width $core_height $aspect]
 set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+verdict [expr {abs($aspect - 4.0) <= 0.01}] [format "die %.2f x %.2f um, aspect %.3f (4:1)" $die_width $die_height $aspect]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 verdict [expr {[tcl::mathfunc::min {*}$margins] >= 15.0 && [tcl::mathfunc::max {*}$margins] <= 30.0}] \
