@@ -101,5 +101,33 @@ check: $(PLACE)/$(TOP).odb
 clean:
 	rm -rf $(SYNTH) $(FLOORPLAN) $(PLACE)
 
+# Model, bench and sign-off
+SIGNOFF := signoff run signoff/$(TOP).toml
+.PHONY: model cases fourstate function early ci ci-function ci-layout signoff
+
+model:
+	$(PYTHON) model/katabatic_model.py --selftest --check tests/cases/*.cfg.hex
+	$(PYTHON) model/schedule.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+fourstate:
+	bash scripts/fourstate_reset.sh
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+early: $(PLACE)/$(TOP).odb
+	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early
+
+# The bench and mutants run beside the flow, which takes longest.
+ci-function: model fourstate function
+
+ci-layout: check early
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
 # Stages after placement and other targets
 include $(wildcard flow/*.mk)
