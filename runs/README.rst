@@ -1,0 +1,36 @@
+Run records
+===========
+
+Each run that decided something has a record below and a row in this table.
+Slack is setup at the slow corner with 5% OCV and the 3% uncertainty, and hold
+at the fast corner. Before the clock tree, clocks are ideal and parasitics are
+placement estimates, so hold there means little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 10 10 10 10 9 10 20
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - R1
+     - placement
+     - -0.161
+     - -1.19
+     - -0.694
+     - not run
+     - not run
+     - 1,643,055
+     - c8871e1 (RTL 3a339de)
+
+Records
+-------
+
+* ``r1_trial_placement.rst``: first full-size synthesis and placement, cell
+  count against the plan, and the operand-file depth.
