@@ -40,3 +40,39 @@ reason = "the flow swaps every flip-flop for its scan twin and stitches eight ch
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_ack", "u_config_sync.status_req", "u_ring_node.config_req", "u_ring_node.status_ack"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_commit", "u_ring_node.config_clear", "u_ring_node.g_register[*].g_byte.value"]
+reason = "held by the ring node from request to acknowledge; the clk side loads its hold and shadow registers through clock gates enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_*"]
+reason = "status snapshot held by the clk side from request to acknowledge; the ring node loads it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync_clk.u_release.meta", "u_reset_sync_clk.u_release.q"]
+reason = "compute reset asserted asynchronously, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset_sync_ring.u_release.meta", "u_reset_sync_ring.u_release.q"]
+reason = "ring reset asserted asynchronously, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_sync_clk.u_release.q", "u_reset_sync_ring.u_release.q"]
+reason = "each domain watches the other's reset through a two-flop synchronizer, to ignore the handshake and to discard a capture cut by a ring reset"
