@@ -131,3 +131,15 @@ ci:
 
 # Stages after placement and other targets
 include $(wildcard flow/*.mk)
+
+# From a clean checkout to the GDS with its ECO, then the whole sign-off run and
+# our own checks. Every check runs even when an earlier one fails.
+signoff: $(ECO)/done
+	@status=0; \
+	$(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(SCAN)/$(TOP).odb || status=1; \
+	bash scripts/fourstate_reset.sh || status=1; \
+	CHECK_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) scripts/opfile_report.tcl || status=1; \
+	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_FLAGS=--require-tree $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	CHECK_ODB=$(PLACE)/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
