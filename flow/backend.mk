@@ -15,46 +15,60 @@ $(SCAN)/inputs.sha256: $(PLACE)/$(TOP).odb $(CONSTRAINTS) flow/scan.tcl $(BACKEN
 $(SCAN)/$(TOP).odb: $(SCAN)/inputs.sha256
 	$(call run,STAGE_OUT=$(@D) PLACE_ODB=$(PLACE)/$(TOP).odb SDC=$(FUNC_SDC) $(OPENROAD) flow/scan.tcl,scan)
 
-# Clock trees and repair
+# Clock trees, then timing repair on them
 CTS := $(BUILD)/cts
 cts: $(CTS)/$(TOP).odb
 
-$(CTS)/inputs.sha256: $(SCAN)/$(TOP).odb $(CONSTRAINTS) flow/cts.tcl $(BACKEND_SETTINGS) FORCE
+$(CTS)/tree.sha256: $(SCAN)/$(TOP).odb $(CONSTRAINTS) flow/cts.tcl $(BACKEND_SETTINGS) FORCE
+	$(stamp)
+
+$(CTS)/tree.odb: $(CTS)/tree.sha256
+	$(call run,STAGE_OUT=$(@D) CTS_STEP=tree CTS_IN=$(SCAN)/$(TOP).odb SDC=$(FUNC_SDC) $(OPENROAD) flow/cts.tcl,tree)
+
+$(CTS)/inputs.sha256: $(CTS)/tree.odb $(CONSTRAINTS) flow/cts.tcl $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
 $(CTS)/$(TOP).odb: $(CTS)/inputs.sha256
-	$(call run,STAGE_OUT=$(@D) SCAN_ODB=$(SCAN)/$(TOP).odb SDC=$(FUNC_SDC) SHIFT_SDC=constraints/shift.sdc $(OPENROAD) flow/cts.tcl,cts)
+	$(call run,STAGE_OUT=$(@D) CTS_STEP=repair CTS_IN=$(CTS)/tree.odb SDC=$(FUNC_SDC) $(OPENROAD) flow/cts.tcl,repair)
 
-# Global route, antennas and detailed route
+# Global route with antenna repair, then detailed route
 ROUTE := $(BUILD)/route
 route: $(ROUTE)/$(TOP).odb
 
-$(ROUTE)/inputs.sha256: $(CTS)/$(TOP).odb $(CONSTRAINTS) flow/route.tcl $(BACKEND_SETTINGS) FORCE
+$(ROUTE)/global.sha256: $(CTS)/$(TOP).odb $(CONSTRAINTS) flow/route.tcl $(BACKEND_SETTINGS) FORCE
+	$(stamp)
+
+$(ROUTE)/global.odb: $(ROUTE)/global.sha256
+	$(call run,STAGE_OUT=$(@D) ROUTE_STEP=global ROUTE_IN=$(CTS)/$(TOP).odb SDC=$(FUNC_SDC) $(OPENROAD) flow/route.tcl,global)
+
+$(ROUTE)/inputs.sha256: $(ROUTE)/global.odb $(CONSTRAINTS) flow/route.tcl $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
 $(ROUTE)/$(TOP).odb: $(ROUTE)/inputs.sha256
-	$(call run,STAGE_OUT=$(@D) CTS_ODB=$(CTS)/$(TOP).odb SDC=$(FUNC_SDC) $(OPENROAD) flow/route.tcl,route)
+	$(call run,STAGE_OUT=$(@D) ROUTE_STEP=detailed ROUTE_IN=$(ROUTE)/global.odb SDC=$(FUNC_SDC) $(OPENROAD) flow/route.tcl,detailed)
 
 # Fill, final database, DEF and GDS
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(TOP).gds
 
-$(FINAL)/inputs.sha256: $(ROUTE)/$(TOP).odb $(CONSTRAINTS) flow/finish.tcl flow/stream.py flow/picture.py $(BACKEND_SETTINGS) FORCE
+$(FINAL)/inputs.sha256: $(ROUTE)/$(TOP).odb $(CONSTRAINTS) flow/finish.tcl flow/stream.py flow/layout_picture.py $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
 $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
 	$(call run,STAGE_OUT=$(@D) ROUTED_ODB=$(ROUTE)/$(TOP).odb SDC=$(FUNC_SDC) $(OPENROAD) flow/finish.tcl,finish)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(@D)/$(TOP).def -rd lefs=$(@D)/$(TOP).lefs -rd out=$@,stream)
-	$(call run,$(KLAYOUT) -zz -r flow/picture.py -rd design=$(@D)/$(TOP).def -rd lefs=$(@D)/$(TOP).lefs -rd image=$(@D)/$(TOP).png,picture)
+	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$@ -rd image=$(@D)/$(TOP).png,picture)
 
 # ECO on the routed database, written over the final database and GDS
 ECO := $(BUILD)/eco
+# Sign-off's extraction of the final database, where a timing run has left it
+ECO_PARASITICS ?= $(BUILD)/backend/signoff_timing/parasitics
 eco: $(ECO)/done
 
 $(ECO)/inputs.sha256: $(FINAL)/$(TOP).gds $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
 $(ECO)/done: $(ECO)/inputs.sha256
-	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_PARASITICS=$(ECO_PARASITICS) SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
 	@touch $@

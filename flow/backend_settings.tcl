@@ -15,16 +15,17 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 200
 # SRAM inputs need 0.35 to 1.07 ns of hold, so their clock pins run ahead of the
-# launching flops by at least 0.8 ns (slow) and 0.35 ns (fast); we aim above
-# both to cover the flops' own spread.
+# launching flops by at least 0.8 ns (slow) and 0.35 ns (fast). The margin is
+# small on purpose: every delay cell above the flop tree also lengthens the
+# rst_n path, which counts from the flops' mean arrival.
 set sram_clock_pins {A_CLK B_CLK}
-set sram_advance {slow 0.9 fast 0.42}
+set sram_advance {slow 0.85 fast 0.37}
 set sram_spine_buffer sg13g2_buf_16
 set sram_leaf_buffer sg13g2_buf_8
 set sram_spine_step 400.0
-set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_delay_cell sg13g2_dlygate4sd1_1
 set hold_margin 0.03
 
 # Routing
@@ -40,3 +41,16 @@ set extraction_rules $platform/rcx_patterns.rules
 # Fill
 # Plain filler cells only: the decap cells break M1.b on this kit.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Reports
+# Worst setup and hold slack at each corner, in ns
+proc report_corners {file} {
+  set report [open $file a]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]
+      puts $report [format "worst %s slack at %s: %.3f ns" [dict get {max setup min hold} $side] $corner $slack]
+    }
+  }
+  close $report
+}
