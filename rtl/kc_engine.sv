@@ -299,16 +299,24 @@ module kc_engine (
 
   logic [3:0][31:0] store_bin;
   logic [3:0][31:0] store_source;
+  logic             store_source_valid;
+  logic [7:0]       store_source_word;
   logic [3:0]       store_clamp;
   logic             code_wr_valid;
   logic [7:0]       code_wr_addr;
   logic [1:0][63:0] code_wr_data;
 
+  // The bank exchange is registered before the negation, because its select
+  // fans out to all 128 data bits and left no time for the negation after it.
+  always_ff @(posedge clk) begin
+    store_source[0] <= bank_data[store_bank];
+    store_source[1] <= bank_data[store_bank ^ 2'd2];
+    store_source[2] <= bank_data[store_bank ^ 2'd1];
+    store_source[3] <= bank_data[store_bank ^ 2'd3];
+    store_source_word <= store_word;
+  end
+
   always_comb begin
-    store_source[0] = bank_data[store_bank];
-    store_source[1] = bank_data[store_bank ^ 2'd2];
-    store_source[2] = bank_data[store_bank ^ 2'd1];
-    store_source[3] = bank_data[store_bank ^ 2'd3];
     for (int bin = 0; bin < 4; bin++) begin
       store_bin[bin] = conjugate(store_source[bin]);
     end
@@ -316,19 +324,21 @@ module kc_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      store_source_valid <= 1'b0;
       code_wr_valid <= 1'b0;
       store_clamp <= '0;
     end else begin
-      code_wr_valid <= store_valid;
-      store_clamp[0] <= store_valid && store_source[0][15:0] == 16'h8000;
-      store_clamp[1] <= store_valid && store_source[1][15:0] == 16'h8000;
-      store_clamp[2] <= store_valid && store_source[2][15:0] == 16'h8000;
-      store_clamp[3] <= store_valid && store_source[3][15:0] == 16'h8000;
+      store_source_valid <= store_valid;
+      code_wr_valid <= store_source_valid;
+      store_clamp[0] <= store_source_valid && store_source[0][15:0] == 16'h8000;
+      store_clamp[1] <= store_source_valid && store_source[1][15:0] == 16'h8000;
+      store_clamp[2] <= store_source_valid && store_source[2][15:0] == 16'h8000;
+      store_clamp[3] <= store_source_valid && store_source[3][15:0] == 16'h8000;
     end
   end
 
   always_ff @(posedge clk) begin
-    code_wr_addr <= store_word;
+    code_wr_addr <= store_source_word;
     code_wr_data[0] <= {store_bin[1], store_bin[0]};
     code_wr_data[1] <= {store_bin[3], store_bin[2]};
   end
