@@ -226,11 +226,66 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
   report_clocks $out/reports/clocks_before_repair.txt
 
+  # Clock nets above the fanout limit
+  # The tree builder leaves a few gated roots driving 16 or 32 cluster buffers;
+  # each group of nearby loads gets a copy of the driver.
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $clock_cluster_size} continue
+    set groups [expr {int(ceil(double([llength $loads]) / $clock_cluster_size))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set loads [lsort -integer -index 0 $loads]
+    set master [[[$driver getInst] getMaster] getName]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set name [$net getName]_split_[incr split]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / $dbu}]
+      add_buffer $master $name $x $y $net $branch
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+  }
+  puts "clock buffers added for the fanout limit: $split"
+
+  # Scan enable tree
+  # scan_en and test_mode switch in shift mode, but func's case analysis hides
+  # their nets from repair_design, so we lift it while their trees are built.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  global_connect
+  estimate_parasitics -placement
+
   # Timing repair
   repair_timing -setup -repair_tns 100
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $hold_margin
   puts "hold repair: [expr {[llength [$block getInsts]] - $before}] cells added"
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Hold buffers on paths shared with setup-critical ones and the legalizer's
+  # moves cost setup again, so a second round follows on the legal placement.
+  repair_design
+  repair_timing -setup -repair_tns 100
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -46,20 +46,26 @@ result_top.copy_tree(layout.cell(top_name))
 
 # Checks
 errors = []
+# Every master that the DEF places must have a layout; cells inside the SRAMs
+# may be empty, as the kit ships some of them.
+placed = {instance.cell.name for instance in result_top.each_inst()}
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.name in placed and not cell.name.startswith("VIA") and cell.is_empty():
         errors.append(f"cell {cell.name} has no layout")
     if cell.name != top_name and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is an orphan")
+# Vias of the routing: shapes in the top cell and in the via cells it places,
+# not those inside the standard cells and SRAMs.
+via_cells = {instance.cell_index for instance in result_top.each_inst() if instance.cell.name.startswith("VIA")}
 for via, number in (("Via1", 19), ("Via2", 29), ("Via3", 49), ("Via4", 66)):
     index = result.find_layer(number, 0)
     count = 0
     if index is not None:
-        shapes = result_top.begin_shapes_rec(index)
-        while not shapes.at_end():
-            count += 1
-            shapes.next()
-    print(f"{via}: {count} shapes")
+        count = result_top.shapes(index).size()
+        for instance in result_top.each_inst():
+            if instance.cell_index in via_cells:
+                count += instance.size() * result.cell(instance.cell_index).shapes(index).size()
+    print(f"{via}: {count} shapes in the routing")
     if count == 0:
         errors.append(f"no {via} shapes: the routing's vias were lost")
 if errors:
