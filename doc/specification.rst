@@ -427,7 +427,8 @@ The outline is a 4:1 rectangle, width to height, squeezed between the front end
 (south) and the ranging subsystem (north). The core area is the standard-cell
 area of the netlist as placed in the floorplan (with scan flip-flops and tie
 cells) plus 713,128 um\ :sup:`2` of SRAM, divided by the starting utilization
-of 0.53. With about 0.69 mm\ :sup:`2` the core is about 3,260 um by 815 um.
+of 0.53. The die, which is the outline, is the 4:1 rectangle, with the core 20
+um inside it on every side for the power ring.
 
 .. code-block:: text
 
@@ -478,4 +479,14 @@ Sizes and margins
 The operand file depth is ``OPF_ENTRIES``. The two-group schedule above uses
 exactly 32 entries: 16 entries would leave the butterflies idle half the time,
 and a third section of 16 would never be written, because each half already
-loads its next group while the other half computes.
+loads its next group while the other half computes. Trial synthesis of the
+operand file gave 8,592 cells at 16 entries, 17,727 at 32 and the same netlist
+at 48, whose third section synthesis removes (run record R1).
+
+The first synthesis of the whole block gave 51,731 cells without the delay
+mapping's buffers, 7,127 of them flip-flops, against the planned 32,000. No
+depth brings the block near the plan, so the planned size is corrected to about
+52,000 cells, within the ceiling of 64,000. The flip-flops are about 2,300 more
+than planned, mostly the accumulator's lag buffer and pipeline (1,377) and the
+configuration's three copies across the crossing (990). With them the cells
+take about 0.86 mm\ :sup:`2`, so the core is about 3,450 um by 860 um.
