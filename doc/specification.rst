@@ -488,5 +488,5 @@ mapping's buffers, 7,127 of them flip-flops, against the planned 32,000. No
 depth brings the block near the plan, so the planned size is corrected to about
 52,000 cells, within the ceiling of 64,000. The flip-flops are about 2,300 more
 than planned, mostly the accumulator's lag buffer and pipeline (1,377) and the
-configuration's three copies across the crossing (990). With them the cells
+ring node with the clk side of its crossing (990). With them the cells
 take about 0.86 mm\ :sup:`2`, so the core is about 3,450 um by 860 um.
