@@ -32,11 +32,16 @@ set hold_margin 0.03
 # Crowding Metal2 slows detailed routing most, so global routing leaves more of
 # it and of Metal3 free than of the upper layers.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_bottom_layer Metal1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set antenna_iterations 5
 set extraction_rules $platform/rcx_patterns.rules
+
+# ECO
+# Extraction is nominal, while sign-off times the slow corner at max RC.
+set eco_setup_margin 0.05
+# Tied SRAM pins share a tie cell within stretches of this length.
+set tie_stretch 100.0
 
 # Fill
 # Plain filler cells only: the decap cells break M1.b on this kit.

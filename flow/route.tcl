@@ -36,8 +36,7 @@ if {$step eq "global"} {
   write_db $out/global.odb
 } else {
   # Detailed route
-  detailed_route -output_drc $out/reports/drc.rpt -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $top_signal_layer -verbose 1
+  detailed_route -output_drc $out/reports/drc.rpt -verbose 1
   check_antennas -report_file $out/reports/antennas.txt
 
   # The database and DEF are written before extraction, which drops the
