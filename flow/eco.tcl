@@ -25,6 +25,10 @@ if {[file exists $spef_folder/slow.spef] && [file exists $spef_folder/fast.spef]
   puts "parasitics: $spef_folder"
 } else {
   extract_parasitics -ext_model_file $extraction_rules
+  write_spef $out/$design.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$design.spef
+  }
   puts "parasitics: nominal extraction"
 }
 
@@ -170,6 +174,10 @@ if {[failing $before]} {
   save_stage $final
 
   extract_parasitics -ext_model_file $extraction_rules
+  write_spef $out/$design.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$design.spef
+  }
   set file [open $out/reports/violations.txt a]
   puts $file "after, nominal extraction: [violations]"
   close $file

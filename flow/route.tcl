@@ -46,6 +46,10 @@ if {$step eq "global"} {
   # Extracted timing
   # One nominal extraction serves both corners here; sign-off scales it.
   extract_parasitics -ext_model_file $extraction_rules
+  write_spef $out/$design.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$design.spef
+  }
   report_corners $out/reports/timing_extracted.txt
   report_stage $out
 }
