@@ -61,14 +61,14 @@ $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
 
 # ECO on the routed database, written over the final database and GDS
 ECO := $(BUILD)/eco
-# Sign-off's extraction of the final database, where a timing run has left it
-ECO_PARASITICS ?= $(BUILD)/backend/signoff_timing/parasitics
 eco: $(ECO)/done
 
 $(ECO)/inputs.sha256: $(FINAL)/$(TOP).gds $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
 $(ECO)/done: $(ECO)/inputs.sha256
-	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_PARASITICS=$(ECO_PARASITICS) SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=extract SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,extract)
+	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
+	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@

@@ -40,6 +40,10 @@ set extraction_rules $platform/rcx_patterns.rules
 # ECO
 # Extraction is nominal, while sign-off times the slow corner at max RC.
 set eco_setup_margin 0.05
+# A cell whose delay on a failing path exceeds this drives a long wire and gets
+# a buffer beside it.
+set eco_stage_delay 0.7
+set eco_buffer sg13g2_buf_8
 # Tied SRAM pins share a tie cell within stretches of this length.
 set tie_stretch 100.0
 

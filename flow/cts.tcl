@@ -149,7 +149,7 @@ if {$step eq "tree"} {
   set spine {}
   set input $clock_net
   for {set index 0} {$index < $stations} {incr index} {
-    set net [odb::dbNet_create $block sram_clock_spine_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
     set x [expr {$core_left + ($index + 0.5) * $sram_spine_step}]
     add_buffer $sram_spine_buffer sram_clock_spine_$index $x $band_middle $input $net
@@ -250,7 +250,7 @@ if {$step eq "tree"} {
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set name [$net getName]_split_[incr split]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       $branch setSigType CLOCK
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / $dbu}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / $dbu}]

@@ -1,5 +1,6 @@
-# ECO on the routed database: repair what still fails, reroute the touched
-# nets, fill again and write the final database over the old one
+# ECO on the routed database: extraction (ECO_STEP=extract), then repair of
+# what still fails, reroute of the touched nets and fill (ECO_STEP=repair),
+# written over the final database
 
 source flow/common.tcl
 source flow/backend_settings.tcl
@@ -13,23 +14,39 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
-# Parasitics
-# Sign-off's own extraction, where a run has left it, else one nominal
-# extraction for both corners; the setup margin then covers the slow corner's
-# larger RC.
-set spef_folder $::env(ECO_PARASITICS)
-if {[file exists $spef_folder/slow.spef] && [file exists $spef_folder/fast.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_folder/$corner.spef
+set step $::env(ECO_STEP)
+if {$step eq "extract"} {
+  # Net names
+  # A SPEF node "name:index" reads as an instance pin when an instance has the
+  # net's name, so such a net would lose its parasitics: it gets a new name.
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
   }
-  puts "parasitics: $spef_folder"
-} else {
+  puts "nets renamed apart from instances: $renamed"
+  save_stage $final
+
+  # Parasitics
+  # Extraction changes the wires it reads, so it runs in a session of its own
+  # after the database is saved.
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $out/$design.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/$design.spef
+  exit
+}
+
+# Parasitics
+# Sign-off's own extraction of this database where ECO_PARASITICS names its
+# folder; else one nominal extraction serves both corners, and the setup margin
+# covers the slow corner's larger RC.
+foreach corner {slow fast} {
+  set spef $out/$design.spef
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    set spef $::env(ECO_PARASITICS)/[dict get $corners $corner].spef
   }
-  puts "parasitics: nominal extraction"
+  read_spef -corner $corner $spef
 }
 
 # Violations
@@ -89,9 +106,14 @@ if {[failing $before]} {
   set dbu [$block getDbUnitsPerMicron]
   set stretches {}
   set old_ties {}
+  set earlier_ties 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+    if {[string match *_sram_* [$inst getName]]} {
+      incr earlier_ties
+      continue
+    }
     set port [expr {$master eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
     set net [[$inst findITerm $port] getNet]
     foreach iterm [$net getITerms] {
@@ -110,7 +132,7 @@ if {[failing $before]} {
       lappend groups $key [lrange $iterms $first [expr {$first + 7}]]
     }
   }
-  set ties 0
+  set ties $earlier_ties
   foreach {key iterms} $groups {
     lassign $key master port
     set name ${master}_sram_[incr ties]
@@ -143,9 +165,43 @@ if {[failing $before]} {
     }
   }
   global_connect
-  puts "tie cells in front of SRAM pins: $ties, shared tie cells left without loads: $unused"
+  puts "tie cells in front of SRAM pins: [expr {$ties - $earlier_ties}] added, shared tie cells left without loads: $unused"
 
   repair_design
+
+  # Weak drivers on long wires
+  # The resizer sees no wire on nets it has not estimated itself, so a small
+  # gate that drives a long wire on a failing path gets a buffer beside it.
+  set slow_nets {}
+  foreach path [sta::find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_margin \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [$pin instance] ne "NULL" && [sta::pin_direction $pin] eq "output" &&
+          $arrival - $previous > $eco_stage_delay} {
+        set net [sta::sta_to_db_net [$pin net]]
+        if {$net ni $slow_nets} {
+          lappend slow_nets $net
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] eco_buffer_*]]
+  set first $index
+  foreach net $slow_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+    }
+    insert_buffer -buffer_cell $eco_buffer -net [get_nets [$net getName]] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_buffer_[incr index] -net_name eco_net_$index
+  }
+  puts "buffers beside weak drivers: [expr {$index - $first}]"
+
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
