@@ -40,10 +40,7 @@ set extraction_rules $platform/rcx_patterns.rules
 # ECO
 # Extraction is nominal, while sign-off times the slow corner at max RC.
 set eco_setup_margin 0.05
-# A cell whose delay on a failing path exceeds this drives a long wire and gets
-# a buffer beside it.
-set eco_stage_delay 0.7
-set eco_buffer sg13g2_buf_8
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # Tied SRAM pins share a tie cell within stretches of this length.
 set tie_stretch 100.0
 
@@ -52,6 +49,15 @@ set tie_stretch 100.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Reports
+# Nets that break an antenna rule, by check_antennas
+proc antenna_violations {file} {
+  tee -quiet -variable log "check_antennas -report_file $file"
+  if {![regexp {Found (\d+) net violations} $log -> count]} {
+    error "check_antennas gave no count"
+  }
+  return $count
+}
+
 # Worst setup and hold slack at each corner, in ns
 proc report_corners {file} {
   set report [open $file a]

@@ -167,41 +167,12 @@ if {[failing $before]} {
   global_connect
   puts "tie cells in front of SRAM pins: [expr {$ties - $earlier_ties}] added, shared tie cells left without loads: $unused"
 
+  # Electrical and timing repair
+  # Nets that a repair creates have no parasitics until the next extraction,
+  # and the resizer then took buf_1 for long wires (1 ns stages), so the
+  # weakest buffers are barred here.
+  set_dont_use $eco_dont_use
   repair_design
-
-  # Weak drivers on long wires
-  # The resizer sees no wire on nets it has not estimated itself, so a small
-  # gate that drives a long wire on a failing path gets a buffer beside it.
-  set slow_nets {}
-  foreach path [sta::find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_margin \
-      -group_path_count 100 -endpoint_path_count 1] {
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && [$pin instance] ne "NULL" && [sta::pin_direction $pin] eq "output" &&
-          $arrival - $previous > $eco_stage_delay} {
-        set net [sta::sta_to_db_net [$pin net]]
-        if {$net ni $slow_nets} {
-          lappend slow_nets $net
-        }
-      }
-      set previous $arrival
-    }
-  }
-  set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] eco_buffer_*]]
-  set first $index
-  foreach net $slow_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-    }
-    insert_buffer -buffer_cell $eco_buffer -net [get_nets [$net getName]] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name eco_buffer_[incr index] -net_name eco_net_$index
-  }
-  puts "buffers beside weak drivers: [expr {$index - $first}]"
-
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -220,7 +191,16 @@ if {[failing $before]} {
   puts "nets rerouted: $touched"
   global_route -end_incremental
   detailed_route -output_drc $out/reports/drc.rpt -verbose 1
-  check_antennas -report_file $out/reports/antennas.txt
+
+  # Rerouted long nets can break antenna rules again, so diodes and another
+  # detailed route follow until they pass.
+  for {set round 1} {[antenna_violations $out/reports/antennas.txt] > 0} {incr round} {
+    if {$round > 3} {
+      error "antenna violations remain after three repairs"
+    }
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    detailed_route -output_drc $out/reports/drc.rpt -verbose 1
+  }
 
   # Fill and final database
   filler_placement $fill_cells

@@ -37,7 +37,16 @@ if {$step eq "global"} {
 } else {
   # Detailed route
   detailed_route -output_drc $out/reports/drc.rpt -verbose 1
-  check_antennas -report_file $out/reports/antennas.txt
+
+  # The router's detours can break antenna rules that global routing met, so
+  # diodes and another detailed route follow until they pass.
+  for {set round 1} {[antenna_violations $out/reports/antennas.txt] > 0} {incr round} {
+    if {$round > 3} {
+      error "antenna violations remain after three repairs"
+    }
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    detailed_route -output_drc $out/reports/drc.rpt -verbose 1
+  }
 
   # The database and DEF are written before extraction, which drops the
   # router's patches.
