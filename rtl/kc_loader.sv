@@ -213,10 +213,25 @@ module kc_loader (
   end
 
   // sample i of the lanes goes to bank i ^ wr_bank
-  assign wr_valid = element_valid || beat_write;
-  assign wr_addr = element_valid ? element_word : beat_word;
-  assign wr_bank = word_bank(wr_addr);
-  assign wr_lane = element_valid ? {96'd0, element_sample} : beat_data;
+  // The request is registered here, because its bank select fans out to every
+  // data bit of the bank write multiplexer and came late from the framing.
+  logic [7:0] write_word;
+
+  assign write_word = element_valid ? element_word : beat_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= element_valid || beat_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_addr <= write_word;
+    wr_bank <= word_bank(write_word);
+    wr_lane <= element_valid ? {96'd0, element_sample} : beat_data;
+  end
 
   // peak of the symbol or of the expanded code, two samples a cycle
   logic [1:0][31:0] magnitude_input;
