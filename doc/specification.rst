@@ -490,3 +490,27 @@ depth brings the block near the plan, so the planned size is corrected to about
 than planned, mostly the accumulator's lag buffer and pipeline (1,377) and the
 ring node with the clk side of its crossing (990). With them the cells
 take about 0.86 mm\ :sup:`2`, so the core is about 3,450 um by 860 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4b2561d, after the last changes that the first full
+pass called for (run record R2). The frozen outline comes from the floorplan
+of that RTL's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (the outline)
+     - 3,579.84 um by 895.86 um, 4.00:1
+   * - Core
+     - 3,539.52 um by 850.50 um, 20.16 um inside the die at the sides and
+       22.68 um at the top and bottom
+   * - Starting utilization
+     - 53.00%, from 882,286 um\ :sup:`2` of cells and 713,127 um\ :sup:`2` of
+       SRAM
+
+From here on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in the run records.

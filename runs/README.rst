@@ -28,9 +28,20 @@ placement estimates, so hold there means little.
      - not run
      - 1,643,055
      - c8871e1 (RTL 3a339de)
+   * - R2
+     - routed, GDS, sign-off
+     - -0.665
+     - -6.75
+     - -0.060
+     - 0
+     - 0 (router); deck see R2
+     - 1,792,398
+     - 9973e34 (RTL before 3a866bb)
 
 Records
 -------
 
 * ``r1_trial_placement.rst``: first full-size synthesis and placement, cell
   count against the plan, and the operand-file depth.
+* ``r2_first_full_pass.rst``: scan, clock trees with the SRAM advance, routing,
+  GDS and the first whole sign-off run.
