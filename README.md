@@ -2,24 +2,28 @@
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
-![Placed layout, run R1](runs/r1_placed.png)
+![Routed layout, run R2](runs/r2_routed.png)
 
-The block is **not signed off**. The RTL, the bench and the flow through placement are in place; the clock tree, routing and the full sign-off run are the open work (see the table and `signoff/pending`).
+The block is **not signed off**. The RTL is frozen at 4b2561d (the specification gives the frozen outline). The first full pass (run R2) reached a routed database with no router violations and a GDS, and the whole sign-off run on it passed LVS, static IR drop, power, crossings and clocks. Setup and hold, slew and capacitance at the SRAM pins, and 16 antenna nets are still open, and R2's layout predates the last RTL fixes, so the checks that compare revisions fail on it. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, 87ce4aa |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | placed WNS -0.161 ns, ideal clocks | R1, c8871e1 |
-| Hold | fast corner, 50 ps uncertainty | not judged before the clock tree | |
-| Outline | 4:1 at 53% starting utilization | core 3,451.68 x 861.84 um at 53.00% (die 4:1 from bf3c096, not yet rerun) | R1 |
-| Size | about 32,000 cells (locked ceiling 64,000) | 51,731 cells after synthesis without buffers, 60,433 placed | R1 |
-| Function | bench on RTL, bit-exact with the model | 12 runs pass | 87ce4aa |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | f846091 |
-| Coverage | 90% of lines and branches | passes | 87ce4aa |
-| IR drop | 3% per rail | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, 4b2561d |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | WNS -0.665 ns routed and extracted, before the ECO | R2, 9973e34 |
+| Hold | fast and slow corners, 50 ps uncertainty | WNS -0.060 ns | R2 |
+| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | 0.863 ns and 0.376 ns | R2 clock tree |
+| Outline | 4:1 at 53% starting utilization | frozen die 3,579.84 x 895.86 um (4.00:1) at 53.00%; R2 itself was built on a 3.85:1 die | floorplan of 4b2561d; R2 |
+| Size | about 32,000 cells (locked ceiling 64,000) | 51,731 cells after synthesis without buffers (planned size corrected), 67,235 after the clock tree | R1, R2 |
+| Static IR drop | 3% per rail | 0.18% on VDD | R2 sign-off |
+| DRC, LVS | clean | LVS clean; DRC see the run record | R2 sign-off |
+| Scan | full scan, eight chains | 7,127 flip-flops in eight chains, shift simulation passes | R2 |
+| Function | bench on RTL, bit-exact with the model | 12 runs pass | 4b2561d |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 4b2561d |
+| Coverage | 90% of lines and branches | passes | 4b2561d |
+
+Clock skew at the flip-flops (0.345 ns against our own 0.30 ns) is the one target of our own scripts that R2 misses.
 
 ## Using it
 
@@ -35,6 +39,9 @@ The test command is `make ci`. It checks the model and its vectors, runs the fou
 | `make place` | synthesis, floorplan and placement, a checkpoint per stage under `build/` |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make signoff` | everything from a clean checkout to the GDS with its ECO, then the whole sign-off run and our own checks (hours, outside CI) |
+
+Our own checks cover what sign-off does not measure: `scripts/scan_shift.py` (a shift through every chain), `scripts/fourstate_reset.sh` (no control output unknown after reset, in Icarus), `scripts/opfile_report.tcl` (operand-file area and its read paths into the multipliers at both corners), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (outline, utilization, pin sides, scan, clock skew and the SRAM clock advance).
 
 ## Layout of the repository
 
