@@ -26,8 +26,22 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 set clock_tree_built [expr {$direct == 0}]
 set_parasitics
 read_constraints constraints/func.sdc
-estimate_parasitics -placement
-puts "parasitics from placement, clocks [expr {$clock_tree_built ? "propagated" : "ideal"}]"
+# Extracted parasitics of a routed database, one SPEF a corner, else estimates
+if {[info exists ::env(CHECK_SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    set spef $::env(CHECK_SPEF_DIR)/[dict get $corners $corner].spef
+    if {![file exists $spef]} {
+      puts "FAIL no parasitics file $spef"
+      exit 1
+    }
+    read_spef -corner $corner $spef
+  }
+  set source "extracted ($::env(CHECK_SPEF_DIR))"
+} else {
+  estimate_parasitics -placement
+  set source "from placement"
+}
+puts "parasitics $source, clocks [expr {$clock_tree_built ? "propagated" : "ideal"}]"
 
 # Cell area
 # Synthesis keeps hierarchical names only on flip-flops and clock gates, so the
