@@ -97,6 +97,14 @@ because their capture registers were not placed at the pins.
 ``place15461/A``). The route stage now repeats diode insertion and detailed
 routing until no rule breaks.
 
+The operand-file report (``scripts/opfile_report.tcl`` with sign-off's extracted
+parasitics) gives 1,056 cells and 66,015 um2 for the entries and their clock
+gates (the read multiplexers lose their names in synthesis and are not
+counted), and for its read paths into the multipliers 2.345 ns of setup slack
+at slow, 5.265 ns at fast, and 0.105 ns of hold slack at fast::
+
+   2.345  u_engine.u_opfile.g_half[1].g_entry[13].value[1] -> u_engine.u_butterfly1.a_im[1]
+
 Our own checks: the scan shift simulation passes on all eight chains (7,127
 flip-flops, chains of 950 and 951 on clk and 472 on ring_clk). The clock target
 check fails one item: the spread of clk at the flip-flops is 0.345 ns against
