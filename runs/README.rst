@@ -37,6 +37,15 @@ placement estimates, so hold there means little.
      - 0 (router); deck see R2
      - 1,792,398
      - 9973e34 (RTL before 3a866bb)
+   * - R3
+     - placement
+     - -0.157
+     - -1.59
+     - -0.692
+     - not run
+     - not run
+     - 1,662,920
+     - de14255 (frozen RTL 4b2561d)
 
 Records
 -------
@@ -45,3 +54,4 @@ Records
   count against the plan, and the operand-file depth.
 * ``r2_first_full_pass.rst``: scan, clock trees with the SRAM advance, routing,
   GDS and the first whole sign-off run.
+* ``r3_frozen_placement.rst``: the frozen RTL placed on the 4:1 outline.
