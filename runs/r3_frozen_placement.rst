@@ -26,7 +26,10 @@ that is itself the 4:1 outline, and the picture is ``r3_placed.png``.
 
 The floorplan check passes every item. As in R1, every failing endpoint is an
 SRAM read into its capture register (``u_code1 A_DOUT[45]`` at -0.157 ns), which
-the clock tree's SRAM advance serves. The two paths that R2 found in the
-loader's and the store pass's bank multiplexers are gone.
+the clock tree's SRAM advance serves. The path from the sequencer's state into
+the bank write multiplexer, which R1 listed at +0.020 ns and which missed by
+0.665 ns after routing in R2, is no longer among the forty worst paths, and no
+path into the code memories' write data is either. Whether they hold after
+routing is for the next full pass to show.
 
 Not run: the stages after placement on this RTL, which are the next full pass.
