@@ -37,6 +37,15 @@ placement estimates, so hold there means little.
      - 0 (router); deck see R2
      - 1,792,398
      - 9973e34 (RTL before 3a866bb)
+   * - R2 ECO
+     - ECO on R2
+     - -0.155
+     - -0.58
+     - +0.025
+     - 0
+     - 0 (router)
+     - not recorded
+     - 73a7d94
    * - R3
      - placement
      - -0.157

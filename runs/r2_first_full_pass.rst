@@ -111,5 +111,50 @@ check fails one item: the spread of clk at the flip-flops is 0.345 ns against
 our 0.30 ns. Every SRAM clock pin is at least 0.9 ns ahead of the mean
 flip-flop there.
 
-Not run in R2: DRC had not finished when this record was written (see the run
-table), and the ECO stage was still being developed.
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``) then worked on the routed database in two
+rounds. The first gave each tied SRAM pin its own tie cell and fixed hold, but
+the resizer put a ``buf_1`` on a long wire and setup fell to -1.225 ns. The
+second read sign-off's extraction, barred ``buf_1`` and ``buf_2``, and needed two
+rounds of diodes and rerouting (22 diodes, then 1) to clear the 16 antenna nets.
+Sign-off's timing, layout and antenna groups on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup, func, slow
+     - -0.665 ns
+     - -0.155 ns (``cir_tready`` to ``u_accumulator.beat_q[2]``, TNS -0.58 ns)
+   * - Hold, worst corner
+     - -0.060 ns
+     - +0.025 ns (fast)
+   * - Shift mode
+     - hold -0.060 ns
+     - met (setup +22.97 ns, hold +0.025 ns)
+   * - Electrical
+     - slew on tied SRAM pins, capacitance on SRAM read pins
+     - 2 SRAM input slews and 13 SRAM read pins over 64 fF (worst 82.7 fF at
+       ``u_code1 A_DOUT[8]``)
+   * - Antenna
+     - 16 nets
+     - none
+   * - Placement, grid, macros, routing
+     - pass
+     - pass
+
+Sign-off's clock figures after the ECO: clk latency 2.65 ns at slow, clock skew
+0.62 ns with the SRAMs' advance counted, port skew 0.33 ns, clock slew 57 ps.
+Two constraint findings came out of the ECO. The input delay of ``rst_n`` counts
+from the mean clock arrival while its bound ignores clock latency, so its slack
+shrinks as the tree grows (-0.433 ns with one more delay cell at the tree's
+root, +0.374 ns now). And ``scan_en`` reached 7,199 pins through one buffer,
+which the clock tree stage now buffers with the case analysis lifted.
+
+Not run after the ECO: drc and lvs on the new GDS, and the function and logic
+checks, which do not change. The whole run's DRC on the GDS before the ECO is
+in the run table.
