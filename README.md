@@ -4,15 +4,15 @@ Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, bu
 
 ![Routed layout, run R2](runs/r2_routed.png)
 
-The block is **not signed off**. The RTL is frozen at 4b2561d (the specification gives the frozen outline). The first full pass (run R2) reached a routed database with no router violations and a GDS, and the whole sign-off run on it passed LVS, static IR drop, power, crossings and clocks. Setup and hold, slew and capacitance at the SRAM pins, and 16 antenna nets are still open, and R2's layout predates the last RTL fixes, so the checks that compare revisions fail on it. Each miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL is frozen at 4b2561d (the specification gives the frozen outline). The first full pass (run R2) reached a routed database with no router violations and a GDS, and the whole sign-off run on it passed LVS, static IR drop, power, crossings and clocks. After its ECO, setup misses by 0.155 ns at the slow corner and 15 SRAM pins exceed their slew or capacitance limits, while hold and antennas are clean, and R2's layout predates the last RTL fixes, so the checks that compare revisions fail on it. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, 4b2561d |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | WNS -0.665 ns routed and extracted, before the ECO | R2, 9973e34 |
-| Hold | fast and slow corners, 50 ps uncertainty | WNS -0.060 ns | R2 |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | WNS -0.155 ns routed, extracted and after the ECO (-0.665 ns before it) | R2, 73a7d94 |
+| Hold | fast and slow corners, 50 ps uncertainty | met after the ECO, worst +0.025 ns at fast | R2, 73a7d94 |
 | SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | 0.863 ns and 0.376 ns | R2 clock tree |
 | Outline | 4:1 at 53% starting utilization | frozen die 3,579.84 x 895.86 um (4.00:1) at 53.00%; R2 itself was built on a 3.85:1 die | floorplan of 4b2561d; R2 |
 | Size | about 32,000 cells (locked ceiling 64,000) | 51,731 cells after synthesis without buffers (planned size corrected), 67,235 after the clock tree | R1, R2 |
