@@ -34,7 +34,7 @@ placement estimates, so hold there means little.
      - -6.75
      - -0.060
      - 0
-     - 0 (router); deck see R2
+     - 0 (router); deck: none so far, two extra-rule parts unfinished
      - 1,792,398
      - 9973e34 (RTL before 3a866bb)
    * - R2 ECO

@@ -65,6 +65,10 @@ Sign-off
      - pass; static drop 0.18% on VDD
    * - lvs
      - pass
+   * - drc
+     - no marker in the main rules, the well rules and four of the six parts
+       of the extra rules; the other two parts had run for over an hour and
+       had not finished when this record was written
    * - slack
      - fail: setup -0.665 ns at slow, hold -0.060 ns
    * - electrical
@@ -157,4 +161,4 @@ which the clock tree stage now buffers with the case analysis lifted.
 
 Not run after the ECO: drc and lvs on the new GDS, and the function and logic
 checks, which do not change. The whole run's DRC on the GDS before the ECO is
-in the run table.
+in the table above.

@@ -17,7 +17,7 @@ The block is **not signed off**. The RTL is frozen at 4b2561d (the specification
 | Outline | 4:1 at 53% starting utilization | frozen die 3,579.84 x 895.86 um (4.00:1) at 53.00%; R2 itself was built on a 3.85:1 die | floorplan of 4b2561d; R2 |
 | Size | about 32,000 cells (locked ceiling 64,000) | 51,731 cells after synthesis without buffers (planned size corrected), 67,235 after the clock tree | R1, R2 |
 | Static IR drop | 3% per rail | 0.18% on VDD | R2 sign-off |
-| DRC, LVS | clean | LVS clean; DRC see the run record | R2 sign-off |
+| DRC, LVS | clean | LVS clean; DRC without a marker in the main and well rules and four of six extra-rule parts, the other two unfinished | R2 sign-off, before the ECO |
 | Scan | full scan, eight chains | 7,127 flip-flops in eight chains, shift simulation passes | R2 |
 | Function | bench on RTL, bit-exact with the model | 12 runs pass | 4b2561d |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 4b2561d |
