@@ -134,7 +134,7 @@ include $(wildcard flow/*.mk)
 
 # From a clean checkout to the GDS with its ECO, then the whole sign-off run and
 # our own checks. Every check runs even when an earlier one fails.
-signoff: $(ECO)/done
+signoff: $(ECO2)/done
 	@status=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(SCAN)/$(TOP).odb || status=1; \

@@ -2,8 +2,8 @@
 
 BACKEND_SETTINGS := flow/backend_settings.tcl $(SETTINGS) flow/common.tcl
 
-.PHONY: scan cts route final eco backend
-backend: eco
+.PHONY: scan cts route final eco eco2 backend
+backend: eco2
 
 # Scan stitching
 SCAN := $(BUILD)/scan
@@ -69,6 +69,20 @@ $(ECO)/inputs.sha256: $(FINAL)/$(TOP).gds $(CONSTRAINTS) flow/eco.tcl flow/strea
 $(ECO)/done: $(ECO)/inputs.sha256
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=extract SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,extract)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
+	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
+	@touch $@
+
+# Second ECO round, on sign-off's own extraction of the first round's database:
+# the nominal extraction of the first round reads the slow corner optimistic,
+# since sign-off adds via resistance and maximum RC.
+ECO2 := $(BUILD)/eco2
+eco2: $(ECO2)/done
+
+$(ECO2)/done: $(ECO)/done
+	@rm -rf $(@D); mkdir -p $(@D)
+	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
+	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@

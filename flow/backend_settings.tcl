@@ -27,6 +27,14 @@ set sram_leaf_buffer sg13g2_buf_8
 set sram_spine_step 400.0
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set hold_margin 0.03
+# Repair after the tree sees placement estimates, and R2's routed SRAM read
+# nets came out up to 30% above them (82.7 fF against the read pins' 64 fF
+# limit, with the first buffer 260 um away), so slew and capacitance are
+# repaired to tighter limits here.
+set repair_slew_margin 20
+set repair_cap_margin 30
+# R2 lost 0.07 ns of setup from the repaired tree to the routed database.
+set cts_setup_margin 0.1
 
 # Routing
 # Crowding Metal2 slows detailed routing most, so global routing leaves more of
@@ -41,6 +49,9 @@ set extraction_rules $platform/rcx_patterns.rules
 # Extraction is nominal, while sign-off times the slow corner at max RC.
 set eco_setup_margin 0.05
 set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Nets that the ECO splits are routed again after its repair.
+set eco_slew_margin 10
+set eco_cap_margin 15
 # Tied SRAM pins share a tie cell within stretches of this length.
 set tie_stretch 100.0
 

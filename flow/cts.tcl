@@ -269,13 +269,13 @@ if {$step eq "tree"} {
   # their nets from repair_design, so we lift it while their trees are built.
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   global_connect
   estimate_parasitics -placement
 
   # Timing repair
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $hold_margin
   puts "hold repair: [expr {[llength [$block getInsts]] - $before}] cells added"
@@ -284,8 +284,8 @@ if {$step eq "tree"} {
 
   # Hold buffers on paths shared with setup-critical ones and the legalizer's
   # moves cost setup again, so a second round follows on the legal placement.
-  repair_design
-  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -172,7 +172,7 @@ if {[failing $before]} {
   # and the resizer then took buf_1 for long wires (1 ns stages), so the
   # weakest buffers are barred here.
   set_dont_use $eco_dont_use
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
