@@ -134,9 +134,12 @@ include $(wildcard flow/*.mk)
 
 # From a clean checkout to the GDS with its ECO, then the whole sign-off run and
 # our own checks. Every check runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
+# change that moves them.
+SIGNOFF_FLAGS ?=
 signoff: $(ECO2)/done
 	@status=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(SCAN)/$(TOP).odb || status=1; \
 	bash scripts/fourstate_reset.sh || status=1; \
 	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_SPEF_DIR=$(BUILD)/signoff/full/parasitics $(OPENROAD) scripts/opfile_report.tcl || status=1; \
