@@ -13,9 +13,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Resets
-# rst_n asserts asynchronously and is released through its synchronizer, so its
-# tree is bounded to one clk period from the edge that its port budget counts from.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# rst_n asserts asynchronously and is released through its synchronizer. Its
+# port budget counts from the registers' mean clock arrival (3.35 ns at slow
+# after the tree), which -ignore_clock_latency leaves out of the bound, so the
+# bound is two periods: one for that arrival and one for the reset net itself.
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rst_n]
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise to one ring_clk period, its synchronized copy in the clk domain included.

@@ -36,6 +36,38 @@ set repair_cap_margin 30
 # R2 lost 0.07 ns of setup from the repaired tree to the routed database.
 set cts_setup_margin 0.1
 
+# Rebuffer chains
+# repair_timing can string single-fanout rebuffer cells along a side path (17
+# of them, 1.9 ns, on one cir_tready path), which it then fails to repair. The
+# members of such chains are removed before the next repair round.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set fed 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set fed 1
+      }
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {$fed || ([llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]])} {
+      lappend names [$inst getName]
+    }
+  }
+  # remove_buffers with no names strips every buffer, the clock trees too.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer chain cells removed: [llength $names]"
+  return [llength $names]
+}
+
 # Routing
 # Crowding Metal2 slows detailed routing most, so global routing leaves more of
 # it and of Metal3 free than of the upper layers.

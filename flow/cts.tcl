@@ -276,6 +276,10 @@ if {$step eq "tree"} {
 
   # Timing repair
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+  if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+  }
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $hold_margin
   puts "hold repair: [expr {[llength [$block getInsts]] - $before}] cells added"
@@ -286,6 +290,10 @@ if {$step eq "tree"} {
   # moves cost setup again, so a second round follows on the legal placement.
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+  if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+  }
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

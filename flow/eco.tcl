@@ -174,6 +174,9 @@ if {[failing $before]} {
   set_dont_use $eco_dont_use
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
