@@ -166,3 +166,58 @@ Bench runs are named by their ``+test`` argument.
      - ``smp_ready`` or ``cir_tvalid`` rises exactly one cycle after the last lag
        is written
      - bench ``workload`` prints the figure from the ports
+
+Surviving mutants
+-----------------
+
+The sign-off mutant draw of the frozen RTL leaves six survivors (26 of 30
+caught in the whole design and 18 of 20 in control logic, after the mutants
+proved equivalent). Each was traced to a state that no legal stimulus
+reaches, so no test can fail on it, and none was added. The arguments below
+were checked with temporary probes in copies of the bench over all twelve
+runs; the probes are not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port or register can see it
+   * - ``steer_en`` in the sequencer is never reset
+     - It only feeds the bank write enables, which the reset holds low. While
+       the engine is in reset the result words are zero, so the first clock
+       edge in reset clears ``steer_en`` anyway, and the reset synchronizer
+       gives at least two edges. Only with ``test_mode`` high and an ``rst_n``
+       pulse shorter than a clock period does one stray word per bank get
+       written, and the code setup rewrites all 256 words of every bank before
+       the next read. A probe with a 1 ns pulse saw the stray write and a
+       correct CIR afterwards.
+   * - bit 13 of the store clamp's compare inverted
+     - The store pass never sees -32,768 or -24,576 in Q (KC-3): the largest
+       component was 8,130 over 60 codes in the model and 6,064 in the bench.
+   * - ``free[13]`` stuck at 0 in the accumulator's slot choice
+     - It matters only with slots 5 to 12, 14 and 15 full and slots 4 and 13
+       free, which needs at least ten waiting lags. Replaying the sequencer's
+       fixed arrival pattern into the accumulator for all 508 whole delays,
+       first and later symbols, never left more than nine waiting.
+   * - ``valid && !spectrum`` stuck at 1 in the operand-file load enable
+     - The extra writes land in entry 0 of the half that is not being
+       written, always between its read and the result or load that replaces
+       it, and the operand file is not read in the spectrum step. Pass timing
+       depends only on the pass and its cycle count, so this holds for every
+       input. A stale-entry probe saw 1.9 million extra writes and no stale
+       read.
+   * - ``align_left`` inverted in the clear of memory 1's ``shift_saturated``
+     - The mutant holds the flag where it would clear it, but the alignment
+       only changes at the start of an accumulation, when no lag is in the
+       read or shift stage, so the held value is always 0.
+   * - ``state == STATE_BEATS`` stuck at 1 in ``symbol_over``
+     - A dropped symbol is flagged two cycles after its beat, and the loader
+       keeps the sequencer in ``STATE_BEATS`` over that time. A drop in
+       ``STATE_IDLE`` arrives with the packet start, which ``start_now``
+       already covers. A probe saw 540 drops, all under those conditions.
+
+The same probes showed where the bench is thin, though no test fails there:
+no run gives a compute reset pulse shorter than a clock period in test mode
+while the engine is busy, and the store clamp's logic is unreachable and so
+untested (KC-3).
