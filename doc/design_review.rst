@@ -148,7 +148,9 @@ Bench runs are named by their ``+test`` argument.
        time, so a buffer of eight lags overflows
      - medium
      - a deeper accumulator buffer, sized in the accumulator
-     - overflow assertion in the accumulator, live in every bench run
+     - overflow assertion in the accumulator, live in every bench run; bench
+       ``drift`` starts at a whole delay of 287, where later symbols leave nine
+       lags waiting, the most that any delay gives
    * - KC-3
      - The store pass negates Q, and -32,768 has no positive twin
      - low
@@ -217,7 +219,12 @@ runs; the probes are not part of the repository.
        ``STATE_IDLE`` arrives with the packet start, which ``start_now``
        already covers. A probe saw 540 drops, all under those conditions.
 
-The same probes showed where the bench is thin, though no test fails there:
-no run gives a compute reset pulse shorter than a clock period in test mode
+The same probes showed where the bench is thin, though no test fails there.
+No run gives a compute reset pulse shorter than a clock period in test mode
 while the engine is busy, and the store clamp's logic is unreachable and so
-untested (KC-3).
+untested (KC-3). The lag buffer never held more than eight lags and only four
+symbols were aligned by a right shift, so bench ``drift`` now starts at a whole
+delay of 287 and fades every other symbol by 8 to 32 times. Its later symbols
+leave nine lags waiting, and eleven symbols over all runs are shifted right.
+The bench still cannot tell a ten-slot buffer from the real sixteen, since no
+delay leaves ten lags waiting.

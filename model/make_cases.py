@@ -55,12 +55,14 @@ def received(code, paths, delay, phase, rng, level=6000.0, noise=40.0):
     return quantize(signal)
 
 
-def packet_beats(config, code, paths, rng, symbols=None, **channel):
+def packet_beats(config, code, paths, rng, symbols=None, fading=None, **channel):
+    """One packet's beats; fading scales each symbol's paths and leaves its noise."""
     beats = []
     for index in range(symbols or config.symbols_per_packet()):
         delay = km.symbol_delay(config, index) / FRACTION
         phase = km.symbol_phase(config, index) / 65536
-        beats += km.symbol_beats(received(code, paths, delay, phase, rng, **channel), first=index == 0)
+        faded = paths if fading is None else [(lag, fading[index] * gain) for lag, gain in paths]
+        beats += km.symbol_beats(received(code, faded, delay, phase, rng, **channel), first=index == 0)
     return beats
 
 
@@ -97,13 +99,19 @@ def case_ramp(delay, raw_lags, ref_exp, seed):
 
 
 def case_drift():
+    # The packet starts at a whole delay of 287: later symbols at 257 to 318
+    # leave nine lags waiting in the accumulator's lag buffer, and those at any
+    # other delay eight at most.
+    # Symbols 1, 3, 5 and 7 fade by 8 to 32 times, which takes their E one to
+    # three below REF_EXP, so the alignment turns between left and right shifts.
     code = ternary_code(103)
     config = km.Config(block_count=8, ref_exp=12, amplitude=0x2000, irq_enable=IRQ_ALL, code=code,
-                       delay_start=delay_field(3.0), delay_step=delay_field(0.33),
+                       delay_start=delay_field(287.0), delay_step=delay_field(0.33),
                        phase_start=0x2000, phase_step=phase_field(0.41))
     paths = [(50.0, 1.0), (52.6, 0.5 * np.exp(2.3j)), (70.3, 0.3 * np.exp(-0.7j))]
+    fading = [1.0, 0.125, 1.0, 0.0625, 0.5, 0.03125, 1.0, 0.125]
     rng = np.random.default_rng(1003)
-    return config, packet_beats(config, code, paths, rng)
+    return config, packet_beats(config, code, paths, rng, fading=fading)
 
 
 def matched_group_samples(rng):
