@@ -173,10 +173,9 @@ if {[failing $before]} {
   # weakest buffers are barred here.
   set_dont_use $eco_dont_use
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  # remove_buffers stops with GRT-0703 inside an incremental global route, so
+  # rebuffer chains are only taken out after the tree.
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  if {[remove_rebuffer_chains] > 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose

@@ -39,7 +39,7 @@ The test command is `make ci`. It checks the model and its vectors, runs the fou
 | `make place` | synthesis, floorplan and placement, a checkpoint per stage under `build/` |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | everything from a clean checkout to the GDS with its ECO, then the whole sign-off run and our own checks (hours, outside CI) |
+| `make signoff` | everything from a clean checkout to the GDS with its two ECO rounds, then the whole sign-off run and our own checks (hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Our own checks cover what sign-off does not measure: `scripts/scan_shift.py` (a shift through every chain), `scripts/fourstate_reset.sh` (no control output unknown after reset, in Icarus), `scripts/opfile_report.tcl` (operand-file area and its read paths into the multipliers at both corners), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (outline, utilization, pin sides, scan, clock skew and the SRAM clock advance).
 
