@@ -170,12 +170,16 @@ if {[failing $before]} {
   # Electrical and timing repair
   # Nets that a repair creates have no parasitics until the next extraction,
   # and the resizer then took buf_1 for long wires (1 ns stages), so the
-  # weakest buffers are barred here.
-  set_dont_use $eco_dont_use
+  # weakest buffers are barred here. With those barred, repair_design took
+  # dlygate4sd3_1 as a fanout buffer (1.5 ns a stage), so the delay cells
+  # serve hold repair alone.
+  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use [concat $eco_dont_use $delay_cells]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   # remove_buffers stops with GRT-0703 inside an incremental global route, so
   # rebuffer chains are only taken out after the tree.
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
