@@ -135,9 +135,10 @@ include $(wildcard flow/*.mk)
 # From a clean checkout to the GDS with its ECO, then the whole sign-off run and
 # our own checks. Every check runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
-# change that moves them.
+# change that moves them. SIGNOFF_ECO=eco2 signs off after the second ECO round.
 SIGNOFF_FLAGS ?=
-signoff: $(ECO2)/done
+SIGNOFF_ECO ?= eco
+signoff: $(BUILD)/$(SIGNOFF_ECO)/done
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(SCAN)/$(TOP).odb || status=1; \

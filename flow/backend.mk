@@ -3,7 +3,7 @@
 BACKEND_SETTINGS := flow/backend_settings.tcl $(SETTINGS) flow/common.tcl
 
 .PHONY: scan cts route final eco eco2 backend
-backend: eco2
+backend: eco
 
 # Scan stitching
 SCAN := $(BUILD)/scan
