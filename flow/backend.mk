@@ -63,10 +63,12 @@ $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
 ECO := $(BUILD)/eco
 eco: $(ECO)/done
 
-$(ECO)/inputs.sha256: $(FINAL)/$(TOP).gds $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
+# The ECO writes over the final database and GDS, so its stamp takes the final
+# stage's stamp in their place, and the ECO does not run again on its own result.
+$(ECO)/inputs.sha256: $(FINAL)/inputs.sha256 $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
-$(ECO)/done: $(ECO)/inputs.sha256
+$(ECO)/done: $(ECO)/inputs.sha256 | $(FINAL)/$(TOP).gds
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=extract SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,extract)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
