@@ -56,6 +56,25 @@ placement estimates, so hold there means little.
      - 1,662,920
      - de14255 (frozen RTL 4b2561d)
 
+   * - R4
+     - clean rebuild, routed, GDS, ECO round 1, sign-off
+     - -0.184
+     - -0.92
+     - +0.017
+     - 0
+     - 0 (router); deck: none in seven of eight parts, extra part 0 unfinished
+     - 1,772,587 (cells 1,059,460 at sign-off, SRAMs 713,127)
+     - 4648e13 to a710e18 (frozen RTL 4b2561d)
+   * - R4 ECO2
+     - ECO round 2 on R4, sign-off timing only
+     - -0.178
+     - -0.34
+     - +0.033
+     - 0
+     - 0 (router); deck not run
+     - not recorded
+     - a710e18
+
 Records
 -------
 
@@ -64,3 +83,5 @@ Records
 * ``r2_first_full_pass.rst``: scan, clock trees with the SRAM advance, routing,
   GDS and the first whole sign-off run.
 * ``r3_frozen_placement.rst``: the frozen RTL placed on the 4:1 outline.
+* ``r4_clean_rebuild.rst``: ``make signoff`` from a clean checkout, the flow
+  faults it found, the whole sign-off run and a second ECO round.
