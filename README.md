@@ -2,28 +2,29 @@
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
-![Routed layout, run R2](runs/r2_routed.png)
+![Routed layout, run R4](runs/r4_routed.png)
 
-The block is **not signed off**. The RTL is frozen at 4b2561d (the specification gives the frozen outline). The first full pass (run R2) reached a routed database with no router violations and a GDS, and the whole sign-off run on it passed LVS, static IR drop, power, crossings and clocks. After its ECO, setup misses by 0.155 ns at the slow corner and 15 SRAM pins exceed their slew or capacitance limits, while hold and antennas are clean, and R2's layout predates the last RTL fixes, so the checks that compare revisions fail on it. Each miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL is frozen at 4b2561d (the specification gives the frozen outline). Run R4 rebuilt it with `make signoff` from a clean checkout to the GDS on the frozen 4:1 outline, and the whole sign-off run on it passed equivalence, RTL match, gate-level simulation, LVS, antennas, static IR drop, power, crossings and clocks. After the first ECO round, setup misses by 0.184 ns at the slow corner on 13 endpoints and five SRAM pins exceed their slew or capacitance limits, while hold is met. A second ECO round on sign-off's own parasitics brought the misses to 6 endpoints but not the worst one (-0.178 ns), since the misses come from long wires that the placement leaves. Each miss stands in `signoff/pending` with its figure, and `runs/r4_clean_rebuild.rst` gives the causes and the next steps.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, 4b2561d |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | WNS -0.155 ns routed, extracted and after the ECO (-0.665 ns before it) | R2, 73a7d94 |
-| Hold | fast and slow corners, 50 ps uncertainty | met after the ECO, worst +0.025 ns at fast | R2, 73a7d94 |
-| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | 0.863 ns and 0.376 ns | R2 clock tree |
-| Outline | 4:1 at 53% starting utilization | frozen die 3,579.84 x 895.86 um (4.00:1) at 53.00%; R2 itself was built on a 3.85:1 die | floorplan of 4b2561d; R2 |
-| Size | about 32,000 cells (locked ceiling 64,000) | 51,731 cells after synthesis without buffers (planned size corrected), 67,235 after the clock tree | R1, R2 |
-| Static IR drop | 3% per rail | 0.18% on VDD | R2 sign-off |
-| DRC, LVS | clean | LVS clean; DRC without a marker in the main and well rules and four of six extra-rule parts, the other two unfinished | R2 sign-off, before the ECO |
-| Scan | full scan, eight chains | 7,127 flip-flops in eight chains, shift simulation passes | R2 |
-| Function | bench on RTL, bit-exact with the model | 12 runs pass | 4b2561d |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 4b2561d |
-| Coverage | 90% of lines and branches | passes | 4b2561d |
+| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, R4 |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | WNS -0.184 ns routed, extracted, after the first ECO round | R4, a710e18 |
+| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.017 ns at fast | R4, a710e18 |
+| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | 1.039 ns and 0.459 ns after the clock tree | R4 |
+| Outline | 4:1 at 53% starting utilization | die 3,579.84 x 895.86 um (4.00:1) at 53.00%, routed | R4 |
+| Size | about 32,000 cells (locked ceiling 64,000) | 51,949 cells in the synthesized netlist, buffers and ties aside (planned size corrected to about 52,000) | R4 sign-off |
+| Power | reported, workload run at typical | 91.7 mW | R4 sign-off |
+| Static IR drop | 3% per rail | 0.14% on VDD | R4 sign-off |
+| DRC, LVS | clean | LVS clean; DRC without a marker in the main rules, the well rules and five of six extra-rule parts, the sixth (part 0) unfinished at landing | R4 sign-off |
+| Scan | full scan, eight chains | 7,403 flip-flops in eight chains (seven of 990 or 991 on clk, 472 on ring_clk), shift simulation passes | R4 |
+| Function | bench on RTL and netlists, bit-exact with the model | 12 runs pass on the RTL, the synthesized and the final netlist | R4 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | R4 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R4 |
 
-Clock skew at the flip-flops (0.345 ns against our own 0.30 ns) is the one target of our own scripts that R2 misses.
+Clock skew at the flip-flops (0.435 ns against our own 0.30 ns) is the one target of our own scripts that R4 misses.
 
 ## Using it
 
