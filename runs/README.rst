@@ -85,3 +85,7 @@ Records
 * ``r3_frozen_placement.rst``: the frozen RTL placed on the 4:1 outline.
 * ``r4_clean_rebuild.rst``: ``make signoff`` from a clean checkout, the flow
   faults it found, the whole sign-off run and a second ECO round.
+
+``signoff.csv`` holds the main figures of R4 as ``signoff run --record`` wrote
+them (``make signoff SIGNOFF_FLAGS=--record``); sign-off's ``record`` check
+compares later runs with it.
