@@ -87,7 +87,7 @@ $(FLOORPLAN)/$(TOP).odb: $(FLOORPLAN)/inputs.sha256
 PLACE := $(BUILD)/place
 place: $(PLACE)/$(TOP).odb
 
-$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/common.tcl flow/picture.py $(SETTINGS) FORCE
+$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/common.tcl flow/backend_settings.tcl flow/picture.py $(SETTINGS) FORCE
 	$(stamp)
 
 $(PLACE)/$(TOP).odb: $(PLACE)/inputs.sha256

@@ -1,4 +1,17 @@
-# Settings of the stages after placement, by stage
+# Settings of placement repair and the stages after it, by stage
+
+# Placement repair
+# Liberty allows 2.5 ns of slew, and R4's worst routed paths ended behind
+# 1.3 ns slews on long nets driven by small cells, so repair before routing
+# holds data slews and wire lengths well inside that.
+set flow_max_slew 0.9
+set max_wire_length 600
+# Delay cells serve hold repair alone: as buffers they cost 1.3 to 1.5 ns a stage.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# An SRAM pin whose farthest partner lies beyond this reach gets a buffer in
+# front of it, outside the halo.
+set sram_pin_reach 100.0
+set sram_pin_buffer sg13g2_buf_4
 
 # Scan
 set scan_chains 8
@@ -78,8 +91,9 @@ set antenna_iterations 5
 set extraction_rules $platform/rcx_patterns.rules
 
 # ECO
-# Extraction is nominal, while sign-off times the slow corner at max RC.
-set eco_setup_margin 0.05
+# Extraction is nominal, while sign-off times the slow corner at max RC with
+# via resistance: R4's worst paths read 0.18 ns worse there than here.
+set eco_setup_margin 0.2
 set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # Nets that the ECO splits are routed again after its repair.
 set eco_slew_margin 10

@@ -173,7 +173,6 @@ if {[failing $before]} {
   # weakest buffers are barred here. With those barred, repair_design took
   # dlygate4sd3_1 as a fanout buffer (1.5 ns a stage), so the delay cells
   # serve hold repair alone.
-  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use [concat $eco_dont_use $delay_cells]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   # remove_buffers stops with GRT-0703 inside an incremental global route, so
