@@ -46,6 +46,53 @@ proc sram_pins {} {
   return $pins
 }
 
+# Clock gate above a clock pin, through clock buffers; empty below the free tree
+proc branch_gate {iterm} {
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      return $inst
+    }
+    if {$master ni $::clock_buffers} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+# Clock gates whose flops arrive at slow earlier than the mean flop by more
+# than the threshold (ns)
+proc early_gates {threshold} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set sums {}
+  set counts {}
+  foreach {pin corners} $pins {
+    set gate [branch_gate [sta::sta_to_db_pin [get_pins $pin]]]
+    if {$gate eq ""} continue
+    dict incr counts $gate
+    set sum [expr {[dict exists $sums $gate] ? [dict get $sums $gate] : 0.0}]
+    dict set sums $gate [expr {$sum + [dict get $corners slow]}]
+  }
+  set early {}
+  dict for {gate sum} $sums {
+    if {$sum / [dict get $counts $gate] < $mean - $threshold * 1e-9} {
+      lappend early $gate
+    }
+  }
+  return $early
+}
+
 # Latest arrival over the SRAM clock pins, per corner
 proc sram_arrivals {} {
   sta::worst_slack_cmd max
@@ -118,6 +165,37 @@ if {$step eq "tree"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_clock_nets
+
+  # Gated branches
+  # The tree builder balances the branches behind clock gates only coarsely.
+  # In R5 the loader's sample registers arrived 0.35 ns before the mean flop,
+  # which broke the skew limit of the port registers, and some operand-file
+  # entries as early. Each round puts one more buffer behind every clock gate
+  # whose flops are still early on average.
+  set gate_threshold 0.1
+  set gate_buffer sg13g2_buf_8
+  set gate_buffers 0
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set early [early_gates $gate_threshold]
+    if {[llength $early] == 0} break
+    foreach gate $early {
+      set output [$gate findITerm GCLK]
+      lassign [$gate getLocation] x y
+      set name gate_balance_[incr gate_buffers]
+      insert_buffer -buffer_cell $gate_buffer -net [get_nets [[$output getNet] getName]] \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+      set net [$output getNet]
+      $net setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$load getMaster] getName] eq $gate_buffer} {
+          [[$load findITerm X] getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+  puts "buffers behind early clock gates: $gate_buffers"
 
   # SRAM spine
   # Buffers every few hundred um along the middle of the band, from the clk pin
@@ -223,6 +301,8 @@ if {$step eq "tree"} {
   report_clocks $out/reports/tree.txt
   write_db $out/tree.odb
 } else {
+  set_dont_use $delay_cells
+  set_max_transition $flow_max_slew [current_design]
   estimate_parasitics -placement
   report_clocks $out/reports/clocks_before_repair.txt
 
@@ -281,7 +361,9 @@ if {$step eq "tree"} {
     repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
   }
   set before [llength [$block getInsts]]
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
   puts "hold repair: [expr {[llength [$block getInsts]] - $before}] cells added"
   detailed_placement
   estimate_parasitics -placement
