@@ -135,9 +135,10 @@ include $(wildcard flow/*.mk)
 # From a clean checkout to the GDS with its ECO, then the whole sign-off run and
 # our own checks. Every check runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
-# change that moves them. SIGNOFF_ECO=eco2 signs off after the second ECO round.
+# change that moves them. The sign-off follows the second ECO round, which
+# repairs on sign-off's own extraction; SIGNOFF_ECO=eco stops after the first.
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO ?= eco
+SIGNOFF_ECO ?= eco2
 signoff: $(BUILD)/$(SIGNOFF_ECO)/done
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \

@@ -69,9 +69,10 @@ Bench runs are named by their ``+test`` argument.
      - high
      - SRAM clock pins clocked at least 0.8 ns (slow) and 0.35 ns (fast)
        before their launch flip-flops
-     - clock tree stage report (run R4): advance 1.039 ns slow and 0.459 ns
-       fast, worst SRAM input hold slack +0.150 ns and +0.061 ns, 383 hold
-       buffers in all; sign-off of R4 meets hold at every corner
+     - clock tree stage report (run R6): advance 0.853 ns slow and 0.394 ns
+       fast, worst SRAM input hold slack +0.063 ns and +0.036 ns, 284 hold
+       cells after the tree and 186 more in the two ECO rounds; sign-off of
+       R6 meets hold at every corner
    * - DR-8
      - ``cir_tready`` held low after lag 99 lets the next packet overwrite lags
        100 to 507

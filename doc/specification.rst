@@ -453,6 +453,15 @@ blocked over the SRAMs. The grid has Metal1 rails, Metal5 straps and TopMetal1
 straps, which are the block's supply pins, and Metal5 straps cross each SRAM's
 Metal4 supply pins. TopMetal2 is left to the chip top.
 
+clk enters on the west edge. The tree builder clocks the flip-flops and clock
+gates with buffers of at most eight sinks each, and then a buffer goes behind
+each clock gate whose flip-flops arrive on average more than 0.1 ns before the
+mean flip-flop, because the builder balances gated branches only coarsely.
+The SRAM clock pins are taken off that tree and clocked from a spine of their
+own along the middle of the band, at least 0.8 ns (slow) and 0.35 ns (fast)
+ahead of the mean flip-flop. Where the spine alone falls short, delay cells go
+in above the root of the flip-flop tree. ring_clk has a tree of its own.
+
 Sizes and margins
 -----------------
 

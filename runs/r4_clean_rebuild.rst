@@ -187,6 +187,12 @@ a spread of 0.435 ns against our 0.30 ns. Every SRAM clock pin is between
 1.09 and 2.70 ns ahead of the mean flip-flop, since the spine runs from the
 west edge.
 
+The same commit (f212f70) was built once more with ``make signoff`` on a new
+machine, whose build cache was empty. Every stage gave R4's figures to the
+last digit (tree +0.094 ns, global route -0.550 ns, routed -0.365 ns, sign-off
+-0.184 ns), and this time DRC ran to the end: every part of the deck, extra
+rules included, finished within 60 minutes (3,617 s) without a marker.
+
 Second ECO round
 ----------------
 
