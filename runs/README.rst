@@ -74,6 +74,42 @@ placement estimates, so hold there means little.
      - 0 (router); deck not run
      - not recorded
      - a710e18
+   * - R4 again
+     - ``make signoff`` on a new machine, same commit as R4
+     - -0.184
+     - -0.92
+     - +0.017
+     - 0
+     - 0 (router); deck: none, every part finished (60 minutes)
+     - 1,772,587
+     - f212f70
+   * - R5
+     - rebuilt from synthesis, routed, ECO round 1, sign-off timing only
+     - -0.150
+     - -0.22
+     - +0.030
+     - 0
+     - 0 (router); deck not run
+     - 1,806,033 (routed)
+     - b2a6265
+   * - R6
+     - R5's placement, new clock tree, routed, ECO round 1, sign-off but DRC
+     - -0.032
+     - -0.03
+     - met
+     - 0
+     - 0 (router); deck not run
+     - 1,807,666 (after the tree)
+     - fa4f037
+   * - R6 ECO2
+     - ECO round 2 on R6, whole sign-off run
+     - +0.092
+     - 0
+     - +0.030
+     - 0
+     - 0 (router); deck: none (main and extra rules; density not run)
+     - 1,811,627 (cells 1,098,499 at sign-off, SRAMs 713,127)
+     - c940630
 
 Records
 -------
@@ -85,7 +121,11 @@ Records
 * ``r3_frozen_placement.rst``: the frozen RTL placed on the 4:1 outline.
 * ``r4_clean_rebuild.rst``: ``make signoff`` from a clean checkout, the flow
   faults it found, the whole sign-off run and a second ECO round.
+* ``r5_repair_before_routing.rst``: slew and wire-length bounds in placement
+  repair and buffers at distant SRAM pins, against R4's long wires.
+* ``r6_gated_branches.rst``: the branches behind clock gates balanced, and
+  timing closed by the second ECO round.
 
-``signoff.csv`` holds the main figures of R4 as ``signoff run --record`` wrote
-them (``make signoff SIGNOFF_FLAGS=--record``); sign-off's ``record`` check
-compares later runs with it.
+``signoff.csv`` holds the main figures of R6 after its second ECO round, as
+``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Sign-off's ``record`` check compares later runs with it.

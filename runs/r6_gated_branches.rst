@@ -72,7 +72,7 @@ with one antenna round took 27 minutes and ended with no violation.
      - -0.032 (1 endpoint)
    * - Sign-off after the second ECO round
      - not run
-     - see below
+     - +0.092 (none missing)
 
 The first ECO round added 284 tie cells in front of SRAM pins, 184 hold buffers
 and rerouted 1,204 nets. Its sign-off run (every check but ``drc``, which was
@@ -83,3 +83,52 @@ stopped for the second round) passed everything except one setup endpoint::
 
 The second ECO round (``make eco2``) repaired on sign-off's own extraction of
 that database. It upsized 5 cells, added 2 hold buffers and rerouted 22 nets.
+
+The whole sign-off run on the result ended in SIGNOFF PASS::
+
+   PASS  slack        39 of 40 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed, 3308 s
+   figures: ... power_mw=93.187 period_ns=7.142 setup_slack_ns=0.091986 hold_slack_ns=0.030363 ...
+   SIGNOFF PASS katabatic_cir: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(``slack`` shows one item short because the pending list still held R4's
+slack row when it ran; that run was stopped, the slack, electrical and DRC
+rows were taken off, and the run above started afresh on the same database.)
+
+The closest paths at sign-off::
+
+   +0.0920  cir_tready -> _196257_ (clock gate of the accumulator's prefetch)    setup, slow
+   +0.0964  cir_tready -> u_engine.u_accumulator.beat_q[8]                       setup, slow
+   +0.1313  u_engine.u_butterfly1.out0[21] -> u_engine.u_butterfly1.out_peak[8]  setup, slow
+   +0.0304  u_engine.u_opfile.g_half[1].g_entry[9].value[9] -> ...g_entry[11].value[9]  hold, fast
+
+Shift mode has 24.4 ns of setup slack at slow and the same hold paths. Static
+drop is 0.158% on VDD and 0.168% on VSS, power 93.2 mW on the workload at
+typical. DRC ran the main and extra decks (862 rules) in 55 minutes without a
+marker. The kit's density rules did not run: the block has no metal fill.
+LVS compared 182,900 instances, 67,889 nets and 242 ports without a fault.
+
+Our own checks ran after it in the same ``make signoff``. The scan shift
+passes on all eight chains (7,403 flip-flops). The four-state reset simulation
+and the floorplan check pass. The operand file has 1,056 cells and 66,015 um2,
+and its read paths into the multipliers have 2.514 ns of setup slack at slow,
+5.291 ns at fast and 0.091 ns of hold slack at fast. The clock target check
+fails one item, the flip-flop skew of clk at slow::
+
+   info insertion delay of clk at slow over 6931 flip-flops: 3.029 to 3.487 ns, mean 3.223 ns
+   FAIL flip-flop skew of clk at slow 0.458 ns (at most 0.30)
+
+Every SRAM clock pin is between 0.895 and 2.506 ns ahead of the mean flip-flop.
+The skew is close to R4's 0.435 ns. The balancing removed the gated branches'
+lag, but the free tree itself spreads over about 0.35 ns, with a few leaf
+buffers at either end. It stays in ``signoff/pending``.
+
+How the run was made
+--------------------
+
+R5 and R6 were built stage by stage rather than in one ``make signoff`` from
+an empty build. R6's build took R5's synthesis, floorplan, placement and scan,
+whose stamps matched the R6 commit, so make started at the clock tree. The
+second ECO round and the sign-off ran in a clone at the same commit, on a copy
+of R6's build. The pictures are ``r6_routed.png`` (after the second round).

@@ -2,29 +2,29 @@
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
-![Routed layout, run R4](runs/r4_routed.png)
+![Routed layout, run R6](runs/r6_routed.png)
 
-The block is **not signed off**. The RTL is frozen at 4b2561d (the specification gives the frozen outline). Run R4 rebuilt it with `make signoff` from a clean checkout to the GDS on the frozen 4:1 outline, and the whole sign-off run on it passed equivalence, RTL match, gate-level simulation, LVS, antennas, static IR drop, power, crossings and clocks. After the first ECO round, setup misses by 0.184 ns at the slow corner on 13 endpoints and five SRAM pins exceed their slew or capacitance limits, while hold is met. A second ECO round on sign-off's own parasitics brought the misses to 6 endpoints but not the worst one (-0.178 ns), since the misses come from long wires that the placement leaves. Each miss stands in `signoff/pending` with its figure, and `runs/r4_clean_rebuild.rst` gives the causes and the next steps.
+The block **signs off**: the whole sign-off run of R6 ends in SIGNOFF PASS (29 checks passed, five not applicable), in both modes at the slow and fast corners. The RTL is frozen at 4b2561d (the specification gives the frozen outline). Placement repair bounds slews and wire lengths and buffers distant SRAM pins (run R5), and the clock tree balances the branches behind clock gates (run R6). R6 was built stage by stage with the make targets of this repository. Its synthesis, floorplan, placement and scan are R5's, whose inputs no later commit changes, and the clock tree, routing, GDS and two ECO rounds followed, the second round repairing on sign-off's own extraction. `make signoff` then ran the whole sign-off run and our own checks. R6 has not been rebuilt in one `make signoff` from a clean checkout. R4's commit was, twice, and matched to the last digit. One target of our own scripts is missed, and it stands in `signoff/pending`: the clock skew at the flip-flops is 0.458 ns against our 0.30 ns. `runs/` keeps the records of the runs that decided something.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, R4 |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | WNS -0.184 ns routed, extracted, after the first ECO round | R4, a710e18 |
-| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.017 ns at fast | R4, a710e18 |
-| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | 1.039 ns and 0.459 ns after the clock tree | R4 |
-| Outline | 4:1 at 53% starting utilization | die 3,579.84 x 895.86 um (4.00:1) at 53.00%, routed | R4 |
-| Size | about 32,000 cells (locked ceiling 64,000) | 51,949 cells in the synthesized netlist, buffers and ties aside (planned size corrected to about 52,000) | R4 sign-off |
-| Power | reported, workload run at typical | 91.7 mW | R4 sign-off |
-| Static IR drop | 3% per rail | 0.14% on VDD | R4 sign-off |
-| DRC, LVS | clean | LVS clean; DRC without a marker in the main rules, the well rules and five of six extra-rule parts, the sixth (part 0) unfinished at landing | R4 sign-off |
-| Scan | full scan, eight chains | 7,403 flip-flops in eight chains (seven of 990 or 991 on clk, 472 on ring_clk), shift simulation passes | R4 |
-| Function | bench on RTL and netlists, bit-exact with the model | 12 runs pass on the RTL, the synthesized and the final netlist | R4 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | R4 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R4 |
+| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | bench `workload`, R6 |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.092 ns routed and extracted, after the second ECO round | R6, c940630 |
+| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.030 ns at fast | R6, c940630 |
+| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | 0.853 ns and 0.394 ns after the clock tree | R6 |
+| Outline | 4:1 at 53% starting utilization | die 3,579.84 x 895.86 um (4.00:1) at 53.00%, routed | R6 |
+| Size | about 32,000 cells (locked ceiling 64,000) | 51,949 cells in the synthesized netlist, buffers and ties aside (planned size corrected to about 52,000) | R6 sign-off |
+| Power | reported, workload run at typical | 93.2 mW | R6 sign-off |
+| Static IR drop | 3% per rail | 0.16% on VDD, 0.17% on VSS | R6 sign-off |
+| DRC, LVS | clean | clean: 862 rules of the main and extra decks without a marker (density rules not run, see below), LVS without a fault | R6 sign-off |
+| Scan | full scan, eight chains | 7,403 flip-flops in eight chains (seven of 990 or 991 on clk, 472 on ring_clk), shift simulation passes | R6 |
+| Function | bench on RTL and netlists, bit-exact with the model | 12 runs pass on the RTL, the synthesized and the final netlist | R6 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | R6 sign-off |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R6 sign-off |
 
-Clock skew at the flip-flops (0.435 ns against our own 0.30 ns) is the one target of our own scripts that R4 misses.
+Clock skew at the flip-flops (0.458 ns against our own 0.30 ns) is the one target of our own scripts that R6 misses. Sign-off's port-register skew limit of 0.5 ns is met. DRC ran without the kit's density rules, which need metal fill that the block does not draw yet; sign-off notes this on every run.
 
 ## Using it
 
@@ -40,7 +40,7 @@ The test command is `make ci`. It checks the model and its vectors, runs the fou
 | `make place` | synthesis, floorplan and placement, a checkpoint per stage under `build/` |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | everything from a clean checkout to the GDS with its two ECO rounds, then the whole sign-off run and our own checks (hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to the GDS with its two ECO rounds, then the whole sign-off run and our own checks (about three hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Our own checks cover what sign-off does not measure: `scripts/scan_shift.py` (a shift through every chain), `scripts/fourstate_reset.sh` (no control output unknown after reset, in Icarus), `scripts/opfile_report.tcl` (operand-file area and its read paths into the multipliers at both corners), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (outline, utilization, pin sides, scan, clock skew and the SRAM clock advance).
 
