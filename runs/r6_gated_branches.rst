@@ -86,15 +86,17 @@ that database. It upsized 5 cells, added 2 hold buffers and rerouted 22 nets.
 
 The whole sign-off run on the result ended in SIGNOFF PASS::
 
-   PASS  slack        39 of 40 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
    PASS  lvs          12 of 12 items passed
    PASS  drc          3 of 3 items passed, 3308 s
    figures: ... power_mw=93.187 period_ns=7.142 setup_slack_ns=0.091986 hold_slack_ns=0.030363 ...
    SIGNOFF PASS katabatic_cir: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-(``slack`` shows one item short because the pending list still held R4's
-slack row when it ran; that run was stopped, the slack, electrical and DRC
-rows were taken off, and the run above started afresh on the same database.)
+A first whole run on this database still had R4's slack, electrical and DRC
+rows in the pending list. Those checks passed, so it would have failed on the
+stale rows, and it was stopped. The rows were taken off and the run above
+started afresh on the same database.
 
 The closest paths at sign-off::
 
@@ -131,4 +133,4 @@ R5 and R6 were built stage by stage rather than in one ``make signoff`` from
 an empty build. R6's build took R5's synthesis, floorplan, placement and scan,
 whose stamps matched the R6 commit, so make started at the clock tree. The
 second ECO round and the sign-off ran in a clone at the same commit, on a copy
-of R6's build. The pictures are ``r6_routed.png`` (after the second round).
+of R6's build. The picture is ``r6_routed.png``, after the second round.

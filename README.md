@@ -24,7 +24,7 @@ The block **signs off**: the whole sign-off run of R6 ends in SIGNOFF PASS (29 c
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | R6 sign-off |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R6 sign-off |
 
-Clock skew at the flip-flops (0.458 ns against our own 0.30 ns) is the one target of our own scripts that R6 misses. Sign-off's port-register skew limit of 0.5 ns is met. DRC ran without the kit's density rules, which need metal fill that the block does not draw yet; sign-off notes this on every run.
+Clock skew at the flip-flops (0.458 ns against our own 0.30 ns) is the one target of our own scripts that R6 misses. Sign-off's port-register skew limit of 0.5 ns is met. DRC ran without the kit's density rules, which need metal fill that the block does not draw yet. Sign-off notes this on every run.
 
 ## Using it
 
