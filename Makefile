@@ -57,7 +57,7 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
 
 # Cell counts of the operand file alone at three depths
 TRIAL := $(SYNTH)/trial
-OPF_DEPTHS := 16 32 48
+OPF_DEPTHS := 32
 synth-trial: $(foreach depth,$(OPF_DEPTHS),$(TRIAL)/opfile_$(depth)/kc_opfile.v)
 	@for depth in $(OPF_DEPTHS); do \
 	  awk -v depth=$$depth '/ cells$$/ {cells = $$1; area = $$2} / sg13g2_buf_/ {buffers += $$1} \

@@ -4,6 +4,7 @@
     "rtl/kc_sync2.sv",
     "rtl/kc_reset_sync.sv",
     "rtl/kc_clock_gate.sv",
+    "rtl/kc_mux.sv",
     "rtl/kc_bank_ram.sv",
     "rtl/kc_code_ram.sv",
     "rtl/kc_lag_ram.sv",

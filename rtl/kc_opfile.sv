@@ -2,7 +2,10 @@
 // lanes select entries of one half through a 16-to-1 multiplexer per half and
 // the half select, in the cycle of the request. The result and load groups
 // write four entries each at the end of the cycle, and every entry has its own
-// clock gate, opened only when a write lane addresses it.
+// clock gate, opened only when a write lane addresses it. The read selection,
+// the group selection and each entry's lane selection are the library's
+// multiplexer cells (kc_mux2, kc_mux4), so that every cell of the file keeps a
+// name under it and the file is built from scan flops and multiplexers.
 
 module kc_opfile #(
   parameter int OPF_ENTRIES = 32
@@ -29,13 +32,50 @@ module kc_opfile #(
 
   logic [31:0] entry [2][HALF_ENTRIES];
 
-  // read lanes
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-    logic [31:0] half_data [2];
+  // The multiplexer trees are built for 16 entries a half, the reach of the
+  // four-bit read and write indexes.
+  if (HALF_ENTRIES != 16) begin : g_size
+    $error("kc_opfile: the multiplexer trees need OPF_ENTRIES = 32");
+  end
 
-    assign half_data[0] = entry[0][rd_index[lane]];
-    assign half_data[1] = entry[1][rd_index[lane]];
-    assign rd_data[lane] = rd_half ? half_data[1] : half_data[0];
+  // read lanes
+  // Each bit of a lane: four 4-to-1 cells on the index's low bits and one on
+  // its high bits in each half, then the half select.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+      logic [1:0]      half_bit;
+
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic [3:0] quarter;
+
+        for (genvar group = 0; group < 4; group++) begin : g_quarter
+          kc_mux4 u_mux (
+            .a0(entry[half][4 * group][bit_index]),
+            .a1(entry[half][4 * group + 1][bit_index]),
+            .a2(entry[half][4 * group + 2][bit_index]),
+            .a3(entry[half][4 * group + 3][bit_index]),
+            .sel(rd_index[lane][1:0]),
+            .y(quarter[group])
+          );
+        end
+
+        kc_mux4 u_mux (
+          .a0(quarter[0]),
+          .a1(quarter[1]),
+          .a2(quarter[2]),
+          .a3(quarter[3]),
+          .sel(rd_index[lane][3:2]),
+          .y(half_bit[half])
+        );
+      end
+
+      kc_mux2 u_mux (
+        .a0(half_bit[0]),
+        .a1(half_bit[1]),
+        .sel(rd_half),
+        .y(rd_data[lane][bit_index])
+      );
+    end
   end
 
   // write group of each half
@@ -51,7 +91,17 @@ module kc_opfile #(
     assign result_write = res_valid && res_half == 1'(half);
     assign half_written[half] = result_write || (ld_valid && ld_half == 1'(half));
     assign write_index[half] = result_write ? res_index : ld_index;
-    assign write_data[half] = result_write ? res_data : ld_data;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+        kc_mux2 u_mux (
+          .a0(ld_data[lane][bit_index]),
+          .a1(res_data[lane][bit_index]),
+          .sel(result_write),
+          .y(write_data[half][lane][bit_index])
+        );
+      end
+    end
   end
 
   // entries
@@ -60,19 +110,32 @@ module kc_opfile #(
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar index = 0; index < HALF_ENTRIES; index++) begin : g_entry
       logic [LANES-1:0] lane_hit;
+      logic [1:0]       lane;
       logic [31:0]      data;
       logic             entry_clk;
       logic [31:0]      value;
 
       always_comb begin
-        data = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          lane_hit[lane] = half_written[half] && write_index[half][lane] == 4'(index);
-          data = data | (write_data[half][lane] & {32{lane_hit[lane]}});
+        for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+          lane_hit[lane_index] = half_written[half] && write_index[half][lane_index] == 4'(index);
         end
       end
 
+      // The write lanes address distinct entries, so at most one lane hits;
+      // with none, the clock gate stays shut and the selection does not count.
+      assign lane = {lane_hit[3] | lane_hit[2], lane_hit[3] | lane_hit[1]};
       assign entry_written[half][index] = |lane_hit;
+
+      for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+        kc_mux4 u_mux (
+          .a0(write_data[half][0][bit_index]),
+          .a1(write_data[half][1][bit_index]),
+          .a2(write_data[half][2][bit_index]),
+          .a3(write_data[half][3][bit_index]),
+          .sel(lane),
+          .y(data[bit_index])
+        );
+      end
 
       kc_clock_gate u_clock_gate (
         .clk(clk),

@@ -24,7 +24,7 @@ done
 # always_comb as unsupported and only widens the sensitivity list, so we keep
 # those lines in the log.
 if ! iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s katabatic_cir_x_tb -o "$build/x_tb.vvp" \
-    tests/fourstate/katabatic_cir_x_tb.sv tests/fourstate/sg13g2_slgcp_1.v $rtl $models \
+    tests/fourstate/katabatic_cir_x_tb.sv tests/fourstate/sg13g2_slgcp_1.v tests/fourstate/sg13g2_mux.v $rtl $models \
     > "$build/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$build/compile.log" | tail -n 30
   echo "fourstate reset: FAIL, Icarus did not compile the bench"

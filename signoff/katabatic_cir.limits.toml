@@ -95,3 +95,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_block_cycles"
 max = 7400
+
+# outline at RTL freeze: the 4:1 die at 53% starting utilization, 3,579.84 um by 895.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 3207100
