@@ -170,6 +170,77 @@ Bench runs are named by their ``+test`` argument.
        is written
      - bench ``workload`` prints the figure from the ports
 
+Read of the first sign-off
+--------------------------
+
+A read of what the first full pass handed over (run R6) found six more faults.
+Each is kept here with the case that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RV-1
+     - The requirements ask for an operand file built from the library's scan
+       flip-flops and multiplexers. Its read and write selection was
+       behavioural code that the delay mapping turned into 17,727 cells (run
+       record R1). In R6's netlist only the 1,024 entry flip-flops and 32 clock
+       gates carry the operand file's name, and 6,324 unnamed cells lie in its
+       cone
+     - serious
+     - read selection (four 4-to-1 cells per half on the index's low bits, one
+       on its high bits, and the half select), group selection and each entry's
+       lane selection are library cells behind the wrappers ``kc_mux4`` and
+       ``kc_mux2``
+     - trial R7: 4,342 cells for the operand file alone, 42,702 for the block
+       without synthesis buffers; bench, coverage, mutants and gate-level
+       simulation pass
+   * - RV-2
+     - The operand-file report counted 1,056 cells and 66,015 um\ :sup:`2`
+       (flip-flops and clock gates) and left the read multiplexers out
+     - serious
+     - the report counts every cell by class (storage, clock gates, write
+       selection, read multiplexers, decode and buffers, the last by a stated
+       rule), times the read paths into the operand registers on sign-off's
+       extraction, and fails without multiplexers or read paths
+     - ``scripts/opfile_report.tcl`` fails on R6's routed database (no
+       multiplexer) and passes on R7's placement
+   * - RV-3
+     - "Placed beside the butterflies" was not designed in. Global placement
+       alone decided where the operand file landed, and nothing measured it
+     - serious
+     - a placement region for the operand file and both butterflies, derived
+       by query in the floorplan script
+     - ``scripts/opfile_placement.tcl`` and the placement picture in the run
+       records
+   * - RV-4
+     - The README said that the block signs off, while R6 was assembled stage
+       by stage and one of our own checks failed
+     - moderate
+     - the README says that the block is not signed off until one
+       ``make signoff`` from a clean checkout passes with every own check
+     - the run table
+   * - RV-5
+     - Clock skew at the flip-flops was 0.458 ns at slow against our 0.30 ns
+       (R6), with the free tree's leaf buffers at both ends of the spread
+     - moderate
+     - three attempts at the cause, judged after the clock tree
+     - run record of the skew attempts
+   * - RV-6
+     - The thinnest setup path at sign-off ran from ``cir_tready`` into the
+       enable of the accumulator prefetch's clock gate (+0.092 ns in R6). The
+       gate is clocked about 1 ns before the flip-flops, while the port's
+       budget counts from the mean flip-flop, so a longer channel at the chip
+       top breaks it first
+     - moderate
+     - see the run records of the second freeze
+     - sign-off timing of the final run
+
 Surviving mutants
 -----------------
 

@@ -4,7 +4,7 @@ Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, bu
 
 ![Routed layout, run R6](runs/r6_routed.png)
 
-The block **signs off**: the whole sign-off run of R6 ends in SIGNOFF PASS (29 checks passed, five not applicable), in both modes at the slow and fast corners. The RTL is frozen at 4b2561d (the specification gives the frozen outline). Placement repair bounds slews and wire lengths and buffers distant SRAM pins (run R5), and the clock tree balances the branches behind clock gates (run R6). R6 was built stage by stage with the make targets of this repository. Its synthesis, floorplan, placement and scan are R5's, whose inputs no later commit changes, and the clock tree, routing, GDS and two ECO rounds followed, the second round repairing on sign-off's own extraction. `make signoff` then ran the whole sign-off run and our own checks. R6 has not been rebuilt in one `make signoff` from a clean checkout. R4's commit was, twice, and matched to the last digit. One target of our own scripts is missed, and it stands in `signoff/pending`: the clock skew at the flip-flops is 0.458 ns against our 0.30 ns. `runs/` keeps the records of the runs that decided something.
+The block is **not signed off**. Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing, and no run has done that yet. R6 passed a whole sign-off run (29 checks passed, five not applicable), but it was built stage by stage, and our clock skew check fails on it (0.458 ns against 0.30 ns). Since R6 the operand file is built from the library's multiplexer cells (design review RV-1), which is an RTL change after the first freeze, so R6's figures below describe the previous RTL. `signoff/pending` lists every open item with its figure and cause, and `runs/` keeps the records of the runs that decided something.
 
 ## Targets and results
 
