@@ -111,6 +111,16 @@ placement estimates, so hold there means little.
      - 1,811,627 (cells 1,098,499 at sign-off, SRAMs 713,127)
      - c940630
 
+   * - R7
+     - multiplexer operand file (RTL e82d6c3), placement, scan and clock tree
+     - +0.107 (after the tree)
+     - 0
+     - +0.026
+     - not run
+     - not run
+     - 1,673,282 (placed)
+     - e82d6c3
+
 Records
 -------
 
@@ -125,6 +135,8 @@ Records
   repair and buffers at distant SRAM pins, against R4's long wires.
 * ``r6_gated_branches.rst``: the branches behind clock gates balanced, and
   timing closed by the second ECO round.
+* ``r7_mux_opfile_trial.rst``: the operand file from multiplexer cells, trial
+  through the clock tree before the second freeze.
 
 ``signoff.csv`` holds the main figures of R6 after its second ECO round, as
 ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
