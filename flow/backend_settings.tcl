@@ -29,6 +29,22 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
+# The tree builder puts the clock gates on a tree of their own, by default in
+# clusters of four up to 1617 um across. A diameter of 100 um made the spread
+# worse (0.503 ns against 0.436 at slow, on R6's scan database), so it stays
+# empty, which keeps the default.
+set clock_gate_cluster_size 4
+set clock_gate_cluster_diameter {}
+# Balancing after the tree: where the flops of a clock gate or of a leaf net
+# arrive earlier than the mean flop by more than the threshold (ns), a buffer
+# goes in front of them; where they arrive later, the gate's or the leaf
+# buffer's clock pin moves to an earlier clock net within reach (um). A
+# threshold of 0.08 ns gained 9 ps of spread for 201 moved leaves.
+set clock_balance_threshold 0.1
+set clock_balance_buffer sg13g2_buf_8
+set clock_gate_retap 1
+set clock_leaf_balance 1
+set clock_retap_reach 300.0
 # SRAM inputs need 0.35 to 1.07 ns of hold, so their clock pins run ahead of the
 # launching flops by at least 0.8 ns (slow) and 0.35 ns (fast). The margin is
 # small on purpose: every delay cell above the flop tree also lengthens the

@@ -70,27 +70,113 @@ proc branch_gate {iterm} {
   }
 }
 
-# Clock gates whose flops arrive at slow earlier than the mean flop by more
-# than the threshold (ns)
-proc early_gates {threshold} {
+# Slow arrival of clk at a pin in ns, empty where clk does not reach
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk slow] * 1e9}]
+}
+
+# Mean slow arrival of the flops behind each clock gate (kind gate) or on each
+# clock net (kind leaf), less the mean flop, in ns
+proc flop_offsets {kind} {
   lassign [::clock_arrival::measure clk] name pins means
-  set mean [dict get $means slow]
+  set mean [expr {[dict get $means slow] * 1e9}]
   set sums {}
   set counts {}
   foreach {pin corners} $pins {
-    set gate [branch_gate [sta::sta_to_db_pin [get_pins $pin]]]
-    if {$gate eq ""} continue
-    dict incr counts $gate
-    set sum [expr {[dict exists $sums $gate] ? [dict get $sums $gate] : 0.0}]
-    dict set sums $gate [expr {$sum + [dict get $corners slow]}]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$kind eq "gate"} {
+      set group [branch_gate $iterm]
+      if {$group eq ""} continue
+    } else {
+      set group [$iterm getNet]
+    }
+    dict incr counts $group
+    set sum [expr {[dict exists $sums $group] ? [dict get $sums $group] : 0.0}]
+    dict set sums $group [expr {$sum + [dict get $corners slow] * 1e9}]
   }
-  set early {}
-  dict for {gate sum} $sums {
-    if {$sum / [dict get $counts $gate] < $mean - $threshold * 1e-9} {
-      lappend early $gate
+  return [dict map {group sum} $sums {expr {$sum / [dict get $counts $group] - $mean}}]
+}
+
+# One buffer more between a clock net's driver and the given loads
+proc delay_loads {loads name} {
+  set net [[lindex $loads 0] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  return $early
+  lassign [[$driver getInst] getLocation] x y
+  set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $::clock_balance_buffer -load_pins $pins \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+  set net [$driver getNet]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$load getMaster] getName] eq $::clock_balance_buffer} {
+      [[$load findITerm X] getNet] setSigType CLOCK
+    }
+  }
+}
+
+# Each pin moves to the clock net of its own branch within reach whose driver
+# arrives closest to the pin's arrival less its lateness (pairs of pin and ns)
+proc retap {moves} {
+  set candidates {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match sram_clock* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] >= $::clock_cluster_size} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set arrival [pin_arrival $driver]
+    if {$arrival eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list $net $x $y $arrival [branch_gate [lindex $loads 0]] [llength $loads]]
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move iterm lateness
+    set arrival [pin_arrival $iterm]
+    set target [expr {$arrival - $lateness}]
+    set branch [branch_gate $iterm]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_error $lateness
+    foreach candidate $candidates {
+      lassign $candidate net net_x net_y net_arrival net_branch loads
+      if {$net eq [$iterm getNet] || $net_branch ne $branch || $loads >= $::clock_cluster_size} continue
+      if {abs($net_x - $x) + abs($net_y - $y) > $::clock_retap_reach * $::dbu} continue
+      # Nets below the pin itself arrive after it; keeping clear of them
+      # keeps the tree free of loops.
+      if {$net_arrival > $arrival - 0.05} continue
+      if {abs($net_arrival - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($net_arrival - $target)}]
+      }
+    }
+    if {$best eq ""} continue
+    puts [format "%s/%s from %s to %s, %.3f ns late" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [[$iterm getNet] getName] [$best getName] $lateness]
+    $iterm disconnect
+    $iterm connect $best
+    set index [lsearch -exact -index 0 $candidates $best]
+    lset candidates $index 5 [expr {[lindex $candidates $index 5] + 1}]
+    incr moved
+  }
+  return $moved
 }
 
 # Latest arrival over the SRAM clock pins, per corner
@@ -139,6 +225,18 @@ proc report_clocks {file} {
   dict for {corner value} [advance] {
     puts $report [format "SRAM clock advance at %s: %.3f ns" $corner $value]
   }
+  set buffers 0
+  set delays 0
+  foreach inst [$::block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[[$inst getMaster] getName] in $::delay_cells} {
+      incr delays
+    } else {
+      incr buffers
+    }
+  }
+  puts $report "clock buffers: $buffers, delay cells: $delays"
   close $report
 }
 
@@ -158,9 +256,14 @@ if {$step eq "tree"} {
   puts "SRAM clock pins moved off clk: $moved"
 
   # Flop and ring trees
+  set gate_clustering {}
+  if {$clock_gate_cluster_diameter ne ""} {
+    set gate_clustering [list -macro_clustering_size $clock_gate_cluster_size \
+      -macro_clustering_max_diameter $clock_gate_cluster_diameter]
+  }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$gate_clustering \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -170,32 +273,74 @@ if {$step eq "tree"} {
   # The tree builder balances the branches behind clock gates only coarsely.
   # In R5 the loader's sample registers arrived 0.35 ns before the mean flop,
   # which broke the skew limit of the port registers, and some operand-file
-  # entries as early. Each round puts one more buffer behind every clock gate
-  # whose flops are still early on average.
-  set gate_threshold 0.1
-  set gate_buffer sg13g2_buf_8
+  # entries as early; in R6 seven gates ended 0.14 to 0.18 ns late. Each round
+  # puts one more buffer behind every clock gate whose flops are still early on
+  # average, and moves the clock pin of every late one to an earlier net.
   set gate_buffers 0
+  set gate_moves 0
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
-    set early [early_gates $gate_threshold]
-    if {[llength $early] == 0} break
-    foreach gate $early {
-      set output [$gate findITerm GCLK]
-      lassign [$gate getLocation] x y
-      set name gate_balance_[incr gate_buffers]
-      insert_buffer -buffer_cell $gate_buffer -net [get_nets [[$output getNet] getName]] \
-        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-      set net [$output getNet]
-      $net setSigType CLOCK
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$load getMaster] getName] eq $gate_buffer} {
-          [[$load findITerm X] getNet] setSigType CLOCK
-        }
+    set early {}
+    set late {}
+    dict for {gate offset} [flop_offsets gate] {
+      if {$offset < -$clock_balance_threshold} {
+        lappend early $gate
+      } elseif {$clock_gate_retap && $offset > $clock_balance_threshold} {
+        lappend late [list [$gate findITerm CLK] $offset]
       }
     }
+    set moved [retap $late]
+    incr gate_moves $moved
+    if {[llength $early] == 0 && $moved == 0} break
+    # insert_buffer stopped with EST-0104 right after clock pins had moved.
+    estimate_parasitics -placement
+    foreach gate $early {
+      set loads [lsearch -all -inline -not [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+      delay_loads $loads gate_balance_[incr gate_buffers]
+    }
   }
-  puts "buffers behind early clock gates: $gate_buffers"
+  puts "buffers behind early clock gates: $gate_buffers, late clock gates moved: $gate_moves"
+
+  # Leaf nets
+  # The free tree hangs a few flops straight on branch nets of 300 to 800 um,
+  # a level early, and a few leaf buffers at the far end of such nets, late.
+  # Flops on an early net get a buffer in front, and the driver of a late net
+  # moves to an earlier net nearby.
+  set leaf_buffers 0
+  set leaf_moves 0
+  for {set round 1} {$clock_leaf_balance && $round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set early {}
+    set late {}
+    dict for {net offset} [flop_offsets leaf] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} continue
+      if {$offset < -$clock_balance_threshold} {
+        lappend early $net
+      } elseif {$offset > $clock_balance_threshold && [[$driver getInst] findITerm A] ne "NULL"} {
+        lappend late [list [[$driver getInst] findITerm A] $offset]
+      }
+    }
+    set moved [retap $late]
+    incr leaf_moves $moved
+    if {[llength $early] == 0 && $moved == 0} break
+    estimate_parasitics -placement
+    foreach net $early {
+      set flops {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+          lappend flops $iterm
+        }
+      }
+      delay_loads $flops leaf_balance_[incr leaf_buffers]
+    }
+  }
+  puts "buffers in front of early leaves: $leaf_buffers, late leaves moved: $leaf_moves"
 
   # SRAM spine
   # Buffers every few hundred um along the middle of the band, from the clk pin

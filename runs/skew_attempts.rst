@@ -1,0 +1,163 @@
+Clock skew: balancing late gates and leaves after the tree
+==========================================================
+
+Our target for clk is a spread of at most 0.30 ns over the flip-flops at slow,
+and R6's tree stage gave 0.436 ns. The tree step was run alone, with four
+threads, on R6's scan database, once unchanged and once per attempt. Each result
+was judged by ``scripts/check_targets.tcl`` on the tree database and by the
+step's own clock report. Repair was run once, on the kept tree, and routing
+not at all.
+
+Cause
+-----
+
+The unchanged tree reproduced R6: 2.885 to 3.321 ns, mean 3.070. Sorting the
+flops by their leaf nets showed that the two ends are caused by different
+things:
+
+* Seven clock gates came out 0.14 to 0.18 ns late on average, among them the
+  gates ``_196269_``, ``_196270_`` and ``_196279_`` and operand-file entry 11.
+  The balancing rounds only add delay, so nothing corrected them. The tree
+  builder puts the gates on a tree of their own (clusters up to 1617 um
+  across) and balances them with delay buffers against the flop tree, but
+  it misjudges the subtrees below the gates by up to 0.25 ns. The shadow
+  gate's clock pin is 800 um from its driver.
+* In the free tree, leaf buffer ``clkbuf_leaf_339`` sits at the far end of a
+  764 um branch net. Its input arrives 0.13 ns after the other leaf inputs and
+  its stage takes 0.23 ns against the usual 0.13, so its flops arrive at
+  3.298 ns. Six flops hang straight on branch nets of 300 to 800 um, one level
+  short, at 2.946 to 2.976 ns. Without these, the free tree spans 3.008 to
+  3.177 ns (1st to 99th percentile).
+* The earliest flops are two single-flop leaves of the shadow gate
+  (2.885 ns) and the operand-file entries, which the existing rounds raise
+  only to 0.1 ns below the mean.
+
+Attempts
+--------
+
+1. Gate clusters by location: ``-macro_clustering_max_diameter 100`` for the
+   gates' tree (``clock_gate_cluster_diameter``). The gates' tree got one
+   level deeper, the mean moved 0.125 ns later, one delay cell went in for
+   the SRAM advance, and ``_196279_`` was still the latest. Spread 0.503 ns.
+   The setting stays empty.
+2. Late gates moved (``clock_gate_retap``): in the same rounds as the early
+   buffers, the clock pin of a gate that is late by more than 0.1 ns moves to
+   the clock net of the ungated tree within reach whose driver arrives closest
+   to the pin's arrival less the lateness. Six gates moved and most of the late
+   gated tail was gone, but the free-tree leaf and the shadow leaves still set
+   both ends. Spread 0.421 ns.
+3. Leaf nets balanced (``clock_leaf_balance``): the same test, done per leaf
+   net after the gate rounds. Early flops get a ``buf_8`` in front of them (only
+   the flops, not their sibling leaf buffers), and the input of a late leaf
+   buffer moves to an earlier net of its own branch, gated or free. Spread
+   0.355 ns, with the late gates now at the top end.
+
+Attempts 2 and 3 together gave 0.286 ns (0.300 in the check, right at the
+limit). Leaf 339 and gate ``_196271_`` had found no net within the 150 um
+reach.
+With a reach of 300 um, seven gates and 18 leaf buffers moved, 64 and 31
+buffers went in, and the spread came to 0.230 ns. A threshold of 0.08 ns
+instead of 0.1 gained 9 ps more, but needed 201 leaf moves, so we keep 0.1.
+
+.. list-table:: Tree stage, placement parasitics, judged on R6's scan database
+   :header-rows: 1
+
+   * - Run
+     - clk at slow (ns)
+     - Spread slow / fast
+     - Check (ns)
+     - SRAM advance slow / fast
+     - Clock buffers
+     - Delay cells
+   * - Unchanged
+     - 2.885 to 3.321, mean 3.070
+     - 0.436 / 0.234
+     - 0.458 fail
+     - 0.853 / 0.394
+     - 1,904
+     - 0
+   * - 1 gate clusters
+     - 3.010 to 3.513, mean 3.195
+     - 0.503 / 0.241
+     - 0.528 fail
+     - 0.858 / 0.383
+     - 1,831
+     - 1
+   * - 2 late gates
+     - 2.885 to 3.306, mean 3.067
+     - 0.421 / 0.238
+     - 0.442 fail
+     - 0.851 / 0.394
+     - 1,904
+     - 0
+   * - 3 leaves
+     - 2.966 to 3.321, mean 3.071
+     - 0.355 / 0.185
+     - 0.373 fail
+     - 0.855 / 0.395
+     - 1,937
+     - 0
+   * - 2 and 3
+     - 2.957 to 3.243, mean 3.068
+     - 0.286 / 0.181
+     - 0.300 pass
+     - 0.852 / 0.394
+     - 1,933
+     - 0
+   * - 2 and 3, 300 um reach
+     - 2.960 to 3.190, mean 3.068
+     - 0.230 / 0.138
+     - 0.241 pass
+     - 0.852 / 0.393
+     - 1,935
+     - 0
+
+The check reads late-derated arrivals, so its figures run 5% above the
+report's (mean 3.221 against 3.068 ns). Its SRAM rows all passed, the closest
+being ``u_bank3`` at 0.894 ns ahead of the mean flop, against 0.896 unchanged.
+In the last run the ends are now borderline groups at the threshold: two
+single-flop branch leaves at 2.960 and 2.964 ns, and the leaves of gates
+``_196268_`` and ``_196265_`` at up to 3.190 ns. Going below that would take a
+smaller threshold, and with stages of 0.1 to 0.2 ns that mostly adds moves.
+
+Repair on the kept tree
+-----------------------
+
+The repair step was run once, on the tree of the last run, and compares with
+R6's repair as follows (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After repair
+     - R6
+     - Late gates and leaves moved
+   * - clk at the flip-flops, slow
+     - 2.885 to 3.321 ns (spread 0.436)
+     - 2.937 to 3.190 ns (spread 0.253)
+   * - Hold cells
+     - 284
+     - 237
+   * - Setup WNS
+     - +0.104 ns
+     - +0.070 ns
+   * - Worst hold, fast
+     - +0.030 ns
+     - +0.025 ns
+   * - Worst SRAM input hold, slow and fast
+     - 0.063 and 0.036 ns
+     - 0.063 and 0.036 ns
+
+The worst setup path is still ``first_symbol -> sat_cir_add[0]``, and the
+``cir_tready`` paths to the clock gates ``_196257_`` and ``_196259_`` lost
+about 0.03 ns. Repair moved the earliest flop from 2.960 to 2.937 ns; we have
+not looked into why.
+
+Not checked
+-----------
+
+The fast corner is reported but not judged by the check. The moved clock
+pins add clock wires of up to 300 um that the tree builder did not plan,
+and their slews were not looked at on their own. Routing, the ECO rounds
+and sign-off were not run, so port register skew and the routed spread
+are still open.
