@@ -88,3 +88,69 @@ $(ECO2)/done: $(ECO)/done
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
+
+# Views for chip integration
+# The views are written from the final database after the ECO rounds and from
+# sign-off's extraction of it, so they follow make signoff and never start it.
+VIEWS := $(BUILD)/views
+STA ?= sta -no_init -exit
+SIGNOFF_OUT := $(BUILD)/signoff/full
+VIEW_CORNERS := $(shell awk '/^set corners / {gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) print $$i "=" $$(i + 1)}' $(SETTINGS))
+ifeq ($(VIEW_CORNERS),)
+$(error no corners read from $(SETTINGS))
+endif
+corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_CORNERS)))
+VIEW_KEYS := $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst =, ,$(pair))))
+VIEW_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).gds $(SIGNOFF_OUT)/layout/final.odb \
+  $(foreach key,$(VIEW_KEYS),$(SIGNOFF_OUT)/parasitics/$(call corner_name,$(key)).spef)
+VIEW_FILES := $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP).gds $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(foreach key,$(VIEW_KEYS),$(TOP)_$(key).lib $(TOP)_$(key).spef)
+.PHONY: views
+views: $(VIEWS)/done
+
+# The final stage's rules would rebuild the flow behind the GDS, so the inputs
+# are checked here and hashed into the stamp rather than made prerequisites.
+# Sign-off keeps a copy of the database it extracted, which must be ours.
+$(VIEWS)/inputs.sha256: $(CONSTRAINTS) flow/views.tcl $(BACKEND_SETTINGS) FORCE
+	@for file in $(VIEW_INPUTS); do \
+	  [ -f $$file ] || { echo "$(@D): $$file is missing: the views need the results of make signoff"; exit 1; }; \
+	done
+	@cmp -s $(FINAL)/$(TOP).odb $(SIGNOFF_OUT)/layout/final.odb || \
+	  { echo "$(@D): $(FINAL)/$(TOP).odb is not the database that sign-off extracted: run make signoff again"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_INPUTS) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+
+# Timing models are written from a copy of the constraints without
+# set_driving_cell: write_timing_model counts the clock port's driver into
+# every arc (58 ps on the fast clock-to-output of cir_tvalid), and the top has
+# drivers of its own.
+$(VIEWS)/model/func.sdc: $(VIEWS)/inputs.sha256
+	@rm -rf $(@D); mkdir -p $(@D)
+	@cp $(CONSTRAINTS) $(@D)
+	@sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*
+	@if grep -n set_driving_cell $(@D)/*; then echo "$(@D): set_driving_cell left in the model's constraints"; exit 1; fi
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/model/func.sdc
+	$(call run,STAGE_OUT=$(@D) VIEW_STEP=timing VIEW_CORNER=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
+	  VIEW_PARASITICS=$(SIGNOFF_OUT)/parasitics VIEW_SDC=$< $(OPENROAD) flow/views.tcl,timing_$*)
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/inputs.sha256
+	$(call run,STAGE_OUT=$(@D) VIEW_STEP=constraints VIEW_MODE=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
+	  VIEW_PARASITICS=$(SIGNOFF_OUT)/parasitics $(OPENROAD) flow/views.tcl,constraints_$*)
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/inputs.sha256
+	$(call run,STAGE_OUT=$(@D) VIEW_STEP=physical FINAL_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) flow/views.tcl,physical)
+
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/inputs.sha256
+	cp $(SIGNOFF_OUT)/parasitics/$(call corner_name,$*).spef $@
+
+$(VIEWS)/$(TOP).gds: $(VIEWS)/inputs.sha256
+	cp $(FINAL)/$(TOP).gds $@
+
+$(VIEWS)/done: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+  $(foreach key,$(VIEW_KEYS),$(VIEWS)/$(TOP)_$(key).lib $(VIEWS)/$(TOP)_$(key).spef) scripts/check_views.tcl
+	$(call run,CHECK_VIEWS=$(@D) CHECK_CORNERS="$(VIEW_KEYS)" $(STA) scripts/check_views.tcl,check)
+	@grep -E '^(PASS|FAIL)|clock-to-output' $(@D)/check.log
+	@cd $(@D) && ls -l $(VIEW_FILES)
+	@touch $@
