@@ -97,6 +97,10 @@ $(PLACE)/$(TOP).odb: $(PLACE)/inputs.sha256
 # Floorplan and scan targets on the placed database
 check: $(PLACE)/$(TOP).odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$< $(OPENROAD) scripts/opfile_placement.tcl
+	@mkdir -p $(BUILD)/checks
+	$(KLAYOUT) -zz -r scripts/placement_picture.py -rd design=$(PLACE)/$(TOP).def -rd lefs=$(PLACE)/$(TOP).lefs \
+	  -rd image=$(BUILD)/checks/opfile_placement.png
 
 clean:
 	rm -rf $(SYNTH) $(FLOORPLAN) $(PLACE)
@@ -147,4 +151,6 @@ signoff: $(BUILD)/$(SIGNOFF_ECO)/done
 	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_SPEF_DIR=$(BUILD)/signoff/full/parasitics $(OPENROAD) scripts/opfile_report.tcl || status=1; \
 	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_FLAGS=--require-tree $(OPENROAD) scripts/check_targets.tcl || status=1; \
 	CHECK_ODB=$(PLACE)/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) scripts/opfile_placement.tcl || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status

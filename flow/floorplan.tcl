@@ -236,14 +236,157 @@ foreach inst [$block getInsts] {
 # Rows under the macros and their halos are cut, so no cell lands there.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins
-# Samples enter on the south edge between bank1 and bank2, the CIR stream and
-# irq leave on the north edge between cir0 and cir1, and the rest is on the west
-# edge along the band of logic.
 proc edge_of {name side} {
   set box [[$::block findInst $name] getBBox]
   return [expr {double([$box $side]) / $::dbu}]
 }
+
+# Placement regions
+# A region steers global placement only: place.tcl releases it before repair,
+# since the placer and the legalizer keep every cell outside a group out of a
+# region of any kind, repair buffers included.
+proc cells_named {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+  }
+  return $area
+}
+
+set band_bottom [expr {$core_bottom + $row_height * ceil(([edge_of [lindex $banks 0] yMax] + $macro_halo - $core_bottom) / $row_height)}]
+set band_top [expr {$core_bottom + $row_height * floor(([edge_of [lindex $codes 0] yMin] - $macro_halo - $core_bottom) / $row_height)}]
+
+# A box between two heights in the band, wide enough for the members' area at
+# the density, on whole sites and centred where the data flow asks
+proc add_region {name members centre_x bottom top density} {
+  set area [expr {[cell_area $members] / $density}]
+  set width [expr {$::site_width * ceil($area / ($top - $bottom) / $::site_width)}]
+  set left [expr {$::core_left + $::site_width * round(($centre_x - $width / 2 - $::core_left) / $::site_width)}]
+  set left [expr {min(max($left, $::core_left), $::core_right - $width)}]
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
+    [expr {round(($left + $width) * $::dbu)}] [expr {round($top * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "%s region: %d cells, %.0f um2, box (%.2f %.2f) (%.2f %.2f) um" $name [llength $members] \
+    [cell_area $members] $left $bottom [expr {$left + $width}] $top]
+}
+
+# The stream's strip runs along the top of the band, the operand file's region
+# below it.
+set stream_bottom [expr {$band_top - $row_height * round($stream_region_height / $row_height)}]
+
+# Operand file region
+# The operand file and both butterflies, which its read lanes feed and whose
+# results it stores, share one region. The butterflies' logic from ABC keeps no
+# names, so a cell with a generic name joins a butterfly when it lies on a path
+# from one of its flops to another. Cells have no place yet, so the SRAM pins
+# within two cells of the members set the position along the band.
+proc is_generic {inst} {
+  set master [$inst getMaster]
+  return [expr {[regexp {^_\d+_$} [$inst getName]] && ![$master isBlock] && ![$master isSequential]}]
+}
+
+# Generic cells reached from the flops' outputs (forward) or inputs (backward)
+proc generic_cone {flops forward} {
+  array set seen {}
+  array set done {}
+  set front $flops
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [set net [$iterm getNet]] eq "NULL" || [info exists done($net)]} continue
+        if {$forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        set done($net) 1
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+          if {[info exists seen($cell)] || ![is_generic $cell]} continue
+          set seen($cell) 1
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return [array names seen]
+}
+
+proc butterfly_cells {name} {
+  set flops [cells_named u_engine.$name.*]
+  array set behind {}
+  foreach cell [generic_cone $flops 0] {
+    set behind($cell) 1
+  }
+  set logic {}
+  foreach cell [generic_cone $flops 1] {
+    if {[info exists behind($cell)]} {
+      lappend logic $cell
+    }
+  }
+  puts "$name: [llength $flops] named cells, [llength $logic] generic cells between its flops"
+  return [concat $flops $logic]
+}
+
+set members [concat [cells_named u_engine.u_opfile.*] [butterfly_cells u_butterfly0] [butterfly_cells u_butterfly1]]
+if {![llength $members]} {
+  error "no operand file cells for the region"
+}
+array set seen {}
+foreach inst $members {
+  set seen($inst) 1
+}
+set front $members
+set pins {}
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [set net [$iterm getNet]] eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[$cell isBlock]} {
+          lappend pins $other
+        } elseif {![info exists seen($cell)]} {
+          set seen($cell) 1
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set front $next
+}
+set pins [lsort -unique $pins]
+if {![llength $pins]} {
+  error "no SRAM pin near the operand file"
+}
+set sum_x 0.0
+foreach iterm $pins {
+  set box [$iterm getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+puts "operand file region: [llength $pins] SRAM pins within two cells"
+add_region opfile $members [expr {$sum_x / [llength $pins]}] $band_bottom $stream_bottom $opfile_region_density
+
+# Pins
+# Samples enter on the south edge between bank1 and bank2, the CIR stream and
+# irq leave on the north edge between cir0 and cir1, and the rest is on the west
+# edge along the band of logic.
 set south_from [expr {[edge_of [lindex $banks 1] xMax] + $macro_halo}]
 set south_to [expr {[edge_of [lindex $banks 2] xMin] - $macro_halo}]
 set north_from [expr {[edge_of [lindex $cirs 0] xMax] + $macro_halo}]
@@ -263,6 +406,54 @@ set_io_pin_constraint -pin_names $sample_pins -region bottom:$south_from-$south_
 set_io_pin_constraint -pin_names $cir_pins -region top:$north_from-$north_to
 set_io_pin_constraint -pin_names $west_pins -region left:$west_from-$west_to
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Stream output region
+# cir_tready reaches the enables of the stream's output clock gates, which the
+# tree clocks about 0.9 ns before the flip-flops (R6, R7). The output stage
+# therefore sits at the CIR pins, between the two CIR memories that it reads.
+set stream_members {}
+foreach register $stream_registers {
+  set stream_members [concat $stream_members [cells_named u_engine.u_accumulator.$register]]
+}
+if {![llength $stream_members]} {
+  error "no stream output registers for the region"
+}
+foreach inst $stream_members {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$gate getMaster] getName] eq $clock_gate_cell && $gate ni $stream_members} {
+      lappend stream_members $gate
+    }
+  }
+}
+
+# Logic between cir_tready and the next flip-flops
+array set reached {}
+set front [list [$block findNet cir_tready]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || [info exists reached($cell)] || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+      set reached($cell) 1
+      lappend stream_members $cell
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+set sum_x 0.0
+set pins [get_ports {cir_*}]
+foreach port $pins {
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+add_region stream $stream_members [expr {$sum_x / [llength $pins]}] $stream_bottom $band_top $stream_region_density
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

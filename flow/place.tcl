@@ -24,6 +24,17 @@ foreach name {scan_en test_mode} {
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# The placer and the legalizer keep every cell outside a group out of its
+# region, whatever its kind, so the regions are released once they
+# have steered global placement: repair buffers join no group and must be free
+# to sit among the members.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Electrical repair
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement

@@ -67,6 +67,13 @@ set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
+# Placement regions
+# The placer's padding adds about a quarter to the members' area, so 0.55 comes
+# to about 0.70 inside a region.
+set opfile_region_density 0.55
+set stream_region_density 0.55
+set stream_region_height 80.0
+set stream_registers {beat_* prefetch* head* tail* stored* loaded* cir_tvalid* cir_tlast* stream_done* outstanding* return_*}
 
 # Placement
 set port_buffer sg13g2_buf_2
