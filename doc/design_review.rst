@@ -214,10 +214,12 @@ Each is kept here with the case that shows it.
      - "Placed beside the butterflies" was not designed in. Global placement
        alone decided where the operand file landed, and nothing measured it
      - serious
-     - a placement region for the operand file and both butterflies, derived
-       by query in the floorplan script
-     - ``scripts/opfile_placement.tcl`` and the placement picture in the run
-       records
+     - one placement region for the operand file and both butterflies, which
+       the floorplan script derives by query and centres on the SRAM pins
+       within two cells of them; it steers global placement
+     - ``scripts/opfile_placement.tcl`` in ``make check`` and
+       ``make signoff``, the placement picture, run record of the placement
+       regions
    * - RV-4
      - The README said that the block signs off, while R6 was assembled stage
        by stage and one of our own checks failed
@@ -229,17 +231,21 @@ Each is kept here with the case that shows it.
      - Clock skew at the flip-flops was 0.458 ns at slow against our 0.30 ns
        (R6), with the free tree's leaf buffers at both ends of the spread
      - moderate
-     - three attempts at the cause, judged after the clock tree
-     - run record of the skew attempts
+     - after the tree, the clock pins of late clock gates and late leaf
+       buffers move to an earlier clock net within 300 um, and early leaves
+       get a buffer
+     - run record of the skew attempts (0.241 ns on R6's scan database),
+       ``scripts/check_targets.tcl`` on R8
    * - RV-6
      - The thinnest setup path at sign-off ran from ``cir_tready`` into the
        enable of the accumulator prefetch's clock gate (+0.092 ns in R6). The
        gate is clocked about 1 ns before the flip-flops, while the port's
-       budget counts from the mean flip-flop, so a longer channel at the chip
-       top breaks it first
+       budget counts from the mean flip-flop, and the logic lay about 500 um
+       from the pin, so a longer channel at the chip top breaks it first
      - moderate
-     - see the run records of the second freeze
-     - sign-off timing of the final run
+     - the stream output stage (its registers and clock gates, and the logic
+       from ``cir_tready``) is placed in a strip under the CIR pins
+     - sign-off timing of R8
 
 Surviving mutants
 -----------------
