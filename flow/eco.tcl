@@ -177,7 +177,14 @@ if {[failing $before]} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   # remove_buffers stops with GRT-0703 inside an incremental global route, so
   # rebuffer chains are only taken out after the tree.
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  # On sign-off's extraction, the buffering moves stopped with RSZ-0074 on a
+  # net of the first round that they could not rebuild from its global route
+  # (R8), so that round only sizes cells and swaps pins.
+  set moves {}
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    set moves [list -sequence sizeup,swap]
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$moves
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
