@@ -139,10 +139,10 @@ include $(wildcard flow/*.mk)
 # From a clean checkout to the GDS with its ECO, then the whole sign-off run and
 # our own checks. Every check runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
-# change that moves them. The sign-off follows the second ECO round, which
-# repairs on sign-off's own extraction; SIGNOFF_ECO=eco stops after the first.
+# change that moves them. The sign-off follows the third ECO round, the second
+# of two on sign-off's own extraction; SIGNOFF_ECO=eco2 stops one round earlier.
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO ?= eco2
+SIGNOFF_ECO ?= eco3
 signoff: $(BUILD)/$(SIGNOFF_ECO)/done
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \

@@ -75,13 +75,18 @@ $(ECO)/done: $(ECO)/inputs.sha256 | $(FINAL)/$(TOP).gds
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
 
-# Second ECO round, on sign-off's own extraction of the first round's database:
-# the nominal extraction of the first round reads the slow corner optimistic,
-# since sign-off adds via resistance and maximum RC.
+# Second and third ECO rounds, each on sign-off's own extraction of the round
+# before: the nominal extraction of the first round reads the slow corner
+# optimistic, since sign-off adds via resistance and maximum RC. In R8 the
+# second round left one endpoint 0.010 ns short.
 ECO2 := $(BUILD)/eco2
+ECO3 := $(BUILD)/eco3
 eco2: $(ECO2)/done
+eco3: $(ECO3)/done
 
 $(ECO2)/done: $(ECO)/done
+$(ECO3)/done: $(ECO2)/done
+$(ECO2)/done $(ECO3)/done:
 	@rm -rf $(@D); mkdir -p $(@D)
 	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
