@@ -175,6 +175,40 @@ if {[failing $before]} {
   # serve hold repair alone.
   set_dont_use [concat $eco_dont_use $delay_cells]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+  # Drivers over their capacitance limit
+  # repair_design judges nets by its own estimates, which kept two buffers in
+  # front of distant SRAM pin buffers under the limit that sign-off's
+  # extraction puts them over (R8). On that extraction each such driver takes
+  # the next larger size of its cell.
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set upsized {}
+    foreach line [split $report \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set inst [[sta::sta_to_db_pin [get_pins [lindex $line 0]]] getInst]
+      if {$inst in $upsized} continue
+      if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+        error "no larger size of [[$inst getMaster] getName] for [$inst getName]"
+      }
+      set larger ""
+      foreach candidate {1 2 4 8 16} {
+        if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL"} {
+          set larger $family$candidate
+          break
+        }
+      }
+      if {$larger eq ""} {
+        error "no larger size of [[$inst getMaster] getName] for [$inst getName]"
+      }
+      replace_cell [get_cells [$inst getName]] $larger
+      lappend upsized $inst
+    }
+    puts "drivers over their capacitance limit upsized: [llength $upsized]"
+  }
+
   # remove_buffers stops with GRT-0703 inside an incremental global route, so
   # rebuffer chains are only taken out after the tree.
   # On sign-off's extraction, the buffering moves stopped with RSZ-0074 on a
