@@ -218,8 +218,8 @@ Each is kept here with the case that shows it.
        the floorplan script derives by query and centres on the SRAM pins
        within two cells of them; it steers global placement
      - ``scripts/opfile_placement.tcl`` in ``make check`` and
-       ``make signoff``, the placement picture, run record of the placement
-       regions
+       ``make signoff`` (R8: 252 um from butterfly0, 629 um from butterfly1),
+       the placement picture, run record of the placement regions
    * - RV-4
      - The README said that the block signs off, while R6 was assembled stage
        by stage and one of our own checks failed
@@ -234,8 +234,8 @@ Each is kept here with the case that shows it.
      - after the tree, the clock pins of late clock gates and late leaf
        buffers move to an earlier clock net within 300 um, and early leaves
        get a buffer
-     - run record of the skew attempts (0.241 ns on R6's scan database),
-       ``scripts/check_targets.tcl`` on R8
+     - run record of the skew attempts (0.241 ns on R6's scan database);
+       ``scripts/check_targets.tcl`` on R8's final database, 0.248 ns
    * - RV-6
      - The thinnest setup path at sign-off ran from ``cir_tready`` into the
        enable of the accumulator prefetch's clock gate (+0.092 ns in R6). The
@@ -244,8 +244,11 @@ Each is kept here with the case that shows it.
        from the pin, so a longer channel at the chip top breaks it first
      - moderate
      - the stream output stage (its registers and clock gates, and the logic
-       from ``cir_tready``) is placed in a strip under the CIR pins
-     - sign-off timing of R8
+       from ``cir_tready``) is placed in a strip under the CIR pins. Open: in
+       R8 the path is still the worst after the clock tree (+0.097 ns), since
+       the strip shortened its wire but not its 2.08 ns of logic from the pin
+       nor the gate's early clock. A register at the port is the next step
+     - R8 after the clock tree; sign-off of R8
 
 Surviving mutants
 -----------------

@@ -453,10 +453,19 @@ blocked over the SRAMs. The grid has Metal1 rails, Metal5 straps and TopMetal1
 straps, which are the block's supply pins, and Metal5 straps cross each SRAM's
 Metal4 supply pins. TopMetal2 is left to the chip top.
 
+The operand file and both butterflies share one placement region in the
+middle of the band, which the floorplan script derives from the SRAM pins
+within two cells of them, and the accumulator's stream output stage lies in a
+strip at the top of the band under the CIR pins. Both regions steer global
+placement only.
+
 clk enters on the west edge. The tree builder clocks the flip-flops and clock
-gates with buffers of at most eight sinks each, and then a buffer goes behind
-each clock gate whose flip-flops arrive on average more than 0.1 ns before the
-mean flip-flop, because the builder balances gated branches only coarsely.
+gates with buffers of at most eight sinks each. Because it balances gated
+branches only coarsely, a buffer then goes behind each clock gate whose
+flip-flops arrive on average more than 0.1 ns before the mean flip-flop, and
+the clock pin of each gate that is as late moves to an earlier clock net within
+300 um. Leaf nets get the same treatment, so the flip-flops of clk arrive
+within 0.30 ns of each other at slow.
 The SRAM clock pins are taken off that tree and clocked from a spine of their
 own along the middle of the band, at least 0.8 ns (slow) and 0.35 ns (fast)
 ahead of the mean flip-flop. Where the spine alone falls short, delay cells go

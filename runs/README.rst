@@ -121,6 +121,17 @@ placement estimates, so hold there means little.
      - 1,673,282 (placed)
      - e82d6c3
 
+   * - R8
+     - clean checkout of 13c98f4 to the first ECO round, then three ECO
+       rounds by hand and the whole sign-off run
+     - -0.034
+     - -0.04
+     - +0.030
+     - 0
+     - 0 (router); deck: none (main and extra rules; density not run)
+     - 1,800,717 (cells 1,087,590 at sign-off, SRAMs 713,127)
+     - 13c98f4, eco.tcl of 6f3b741
+
 Records
 -------
 
@@ -137,7 +148,13 @@ Records
   timing closed by the second ECO round.
 * ``r7_mux_opfile_trial.rst``: the operand file from multiplexer cells, trial
   through the clock tree before the second freeze.
+* ``skew_attempts.rst``: three attempts at the clock skew's cause after the
+  tree, on R6's scan database.
+* ``placement_regions.rst``: regions for the operand file with the butterflies
+  and for the stream output stage, judged at placement.
+* ``r8_second_freeze.rst``: the second freeze from a clean checkout, the ECO
+  faults it met, and the whole sign-off run.
 
-``signoff.csv`` holds the main figures of R6 after its second ECO round, as
+``signoff.csv`` holds the main figures of R8 after its fourth ECO round, as
 ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
 Sign-off's ``record`` check compares later runs with it.

@@ -119,12 +119,9 @@ foreach {one other} {opfile butterfly0 opfile butterfly1 butterfly0 butterfly1} 
 # Read nets
 # Each lane bit runs from its last read multiplexer to the butterfly operand
 # flops and the operand select, through any repair buffers. A net counts its
-# routed length where it has wires, else its HPWL.
+# HPWL, on a routed database too, since dbWire's length reaches Tcl as a bare
+# pointer.
 proc net_length {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    return [list [expr {double([$wire getLength]) / $::dbu}] routed]
-  }
   set box [$net getTermBBox]
   return [list [expr {double([$box dx] + [$box dy]) / $::dbu}] hpwl]
 }
