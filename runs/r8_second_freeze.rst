@@ -143,7 +143,14 @@ floorplan. The placement report stopped on the routed database with a Tcl
 error, because dbWire's length reached it as a bare pointer; it now counts
 HPWL there too and passes, with the operand file 252 um from butterfly0 and
 629 um from butterfly1, and the read nets 288 um long on average (1,885 um at
-worst). The views were then written from R8's database by ``make views``.
+worst). The picture ``r8_opfile_placement.png`` shows the placed band with
+the operand file in red and the butterflies' flip-flops in blue and green.
+
+``make views`` then wrote the hand-off views from R8's database and sign-off's
+extraction in about three minutes, and their check passes: each Liberty model
+parses and has all 240 ports, and the clock-to-output of ``cir_tvalid`` is
+1.535 ns at fast, 2.263 ns at typical and 3.538 ns at slow. The models were not
+compared with flat timing of the routed block.
 
 Not run or not judged: the kit's density rules (no metal fill), and a rebuild
 of the final commit in one ``make signoff``.
