@@ -38,7 +38,7 @@ fault. These are the runs of this record:
        the sign-off recipe's commands
      - see below
 
-The committed flow (a1e73e1 and later) makes a second and a third round on
+The committed flow (6f3b741 and later) makes a second and a third round on
 sign-off's extraction, each with both fixes, so a clean checkout would not
 repeat this sequence exactly. R8 is therefore not a single ``make signoff``
 from a clean checkout, and the block is not signed off by it.
