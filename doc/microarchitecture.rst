@@ -160,6 +160,16 @@ The last inverse pass delivers up to 16 kept lags in eight cycles, once every
 32 cycles. The accumulator takes them without a stall, whichever memory they
 address, and buffers them while it reads, adds and writes.
 
+The stream's output stage is a port register with one skid entry behind it.
+``cir_tready`` reaches only the port register's hold multiplexers (library
+cells, so that synthesis puts no clock gate on them) and the valid, last and
+skid flags beside it. The beat register and the four-entry prefetch buffer
+in front of it see the skid entry's state, a register, as their ready. The
+port register, the beat register and the prefetch buffer catch lags 0 to 5 as
+they are written, so the first beat is valid in the cycle after the stream
+starts, the reads begin at lag 6 and the stream runs at one beat a cycle while
+``cir_tready`` is high.
+
 Engine and configuration
 ------------------------
 

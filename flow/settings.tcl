@@ -73,7 +73,7 @@ set pin_layer_vertical Metal4
 set opfile_region_density 0.55
 set stream_region_density 0.55
 set stream_region_height 80.0
-set stream_registers {beat_* prefetch* head* tail* stored* loaded* cir_tvalid* cir_tlast* stream_done* outstanding* return_*}
+set stream_registers {beat* port_beat* skid* prefetch* head* tail* stored* loaded* cir_tvalid* cir_tlast* stream_done* outstanding* return_*}
 
 # Placement
 set port_buffer sg13g2_buf_2

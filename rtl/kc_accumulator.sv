@@ -354,21 +354,26 @@ module kc_accumulator (
   assert property (@(posedge clk) disable iff (!rst_n) !acc_begin || !acc_busy);
 
   // stream reads
-  // The output register and the prefetch buffer already hold lags 0 to 4,
-  // caught as they were written, so the first beat is valid in the cycle after
-  // stream_start and the reads begin at lag 5.
-  localparam int HELD = PREFETCH + 1;
+  // The port register, the beat register and the prefetch buffer already hold
+  // lags 0 to 5, caught as they were written, so the first beat is valid in the
+  // cycle after stream_start and the reads begin at lag 6. The beat register
+  // and the prefetch buffer give five places to the reads in flight.
+  localparam int HELD = PREFETCH + 2;
+  localparam int PLACES = PREFETCH + 1;
 
   logic       stream_mode_zero;
   logic [8:0] stream_lag;
   logic [2:0] outstanding;
   logic       issue;
   logic       accept;
+  logic       beat_valid;
+  logic       beat_last;
+  logic       beat_ready;
+  logic       beat_taken;
   logic [2:0] return_valid;
   logic [2:0] return_memory;
 
-  assign issue = streaming && outstanding < 3'(HELD);
-  assign accept = cir_tvalid && cir_tready;
+  assign issue = streaming && outstanding < 3'(PLACES);
   assign stream_address = stream_lag[7:0];
   assign stream_read[0] = issue && !stream_mode_zero && !stream_lag[8];
   assign stream_read[1] = issue && !stream_mode_zero && stream_lag[8];
@@ -386,13 +391,13 @@ module kc_accumulator (
         streaming <= 1'b1;
         stream_mode_zero <= stream_zero;
         stream_lag <= 9'(HELD);
-        outstanding <= 3'(HELD);
+        outstanding <= 3'(PLACES);
       end else begin
         if (issue) begin
           streaming <= stream_lag != 9'(LAGS - 1);
           stream_lag <= stream_lag + 1'b1;
         end
-        outstanding <= outstanding + 3'(issue) - 3'(accept);
+        outstanding <= outstanding + 3'(issue) - 3'(beat_taken);
       end
       return_valid <= {return_valid[1:0], issue};
       return_memory <= {return_memory[1:0], stream_lag[8]};
@@ -402,7 +407,7 @@ module kc_accumulator (
   assert property (@(posedge clk) disable iff (!rst_n) !stream_start || (!streaming && outstanding == '0 && !accumulating));
   assert property (@(posedge clk) disable iff (!rst_n) !streaming || !accumulating);
 
-  // prefetch buffer and output register
+  // prefetch buffer and beat register
   logic [47:0] returned;
   logic [47:0] prefetch [PREFETCH];
   logic [1:0]  head;
@@ -415,34 +420,35 @@ module kc_accumulator (
   logic        pop;
   logic [8:0]  loaded;
   logic        caught;
-  logic [23:0] beat_i;
-  logic [23:0] beat_q;
+  logic [2:0]  caught_place;
+  logic [47:0] beat;
 
   assign returned = stream_mode_zero ? '0 : ram_rdata[return_memory[2]];
-  assign load = !cir_tvalid || cir_tready;
+  assign beat_taken = beat_valid && beat_ready;
+  assign load = !beat_valid || beat_ready;
   assign load_from_buffer = load && stored != '0;
   assign load_returned = load && stored == '0 && return_valid[2];
   assign pop = load_from_buffer;
   assign push = return_valid[2] && !load_returned;
   assign caught = ram_write[0] && lag_address[0] < 8'(HELD);
+  assign caught_place = lag_address[0][2:0] - 3'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       stored <= '0;
-      cir_tvalid <= 1'b0;
-      cir_tlast <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
       loaded <= '0;
-      stream_done <= 1'b0;
     end else begin
       if (stream_start) begin
         head <= '0;
         tail <= '0;
         stored <= 3'(PREFETCH);
-        cir_tvalid <= 1'b1;
-        cir_tlast <= 1'b0;
-        loaded <= 9'd1;
+        beat_valid <= 1'b1;
+        beat_last <= 1'b0;
+        loaded <= 9'd2;
       end else begin
         if (push) begin
           tail <= tail + 1'b1;
@@ -452,40 +458,109 @@ module kc_accumulator (
         end
         stored <= stored + 3'(push) - 3'(pop);
         if (load) begin
-          cir_tvalid <= load_from_buffer || load_returned;
-          cir_tlast <= (load_from_buffer || load_returned) && loaded == 9'(LAGS - 1);
+          beat_valid <= load_from_buffer || load_returned;
+          beat_last <= (load_from_buffer || load_returned) && loaded == 9'(LAGS - 1);
         end
         if (load_from_buffer || load_returned) begin
           loaded <= loaded + 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (caught && lag_address[0] > 8'd1) begin
+      prefetch[caught_place[1:0]] <= ram_wdata[0];
+    end else if (push) begin
+      prefetch[tail] <= returned;
+    end
+    if (caught && lag_address[0] == 8'd1) begin
+      beat <= ram_wdata[0];
+    end else if (stream_start && stream_zero) begin
+      beat <= '0;
+    end else if (load_from_buffer) begin
+      beat <= stream_mode_zero ? '0 : prefetch[head];
+    end else if (load_returned) begin
+      beat <= returned;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || stored < 3'(PREFETCH));
+
+  // port register and skid entry
+  // cir_tready reaches only the port register and the flags beside it: the
+  // beat register sees the skid entry's state, which is a register, so the
+  // input's budget is not spent on the clock gates of the stream. The port
+  // register holds its beat through library multiplexers rather than an
+  // enable, since synthesis would put that enable on a clock gate.
+  logic        skid_valid;
+  logic        skid_last;
+  logic [47:0] skid;
+  logic        port_load;
+  logic        port_fill;
+  logic [47:0] port_source;
+  logic [47:0] port_next;
+  logic [47:0] port_beat;
+  logic        catch_zero;
+
+  assign beat_ready = !skid_valid;
+  assign accept = cir_tvalid && cir_tready;
+  assign port_fill = skid_valid || beat_valid;
+  assign port_load = cir_tvalid ? cir_tready : port_fill;
+  assign port_source = skid_valid ? skid : beat;
+  assign catch_zero = caught && lag_address[0] == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cir_tvalid <= 1'b0;
+      cir_tlast <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
+      stream_done <= 1'b0;
+    end else begin
+      if (stream_start) begin
+        cir_tvalid <= 1'b1;
+        cir_tlast <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (port_load) begin
+        cir_tvalid <= port_fill;
+        cir_tlast <= skid_valid ? skid_last : beat_valid && beat_last;
+        skid_valid <= 1'b0;
+      end else if (beat_taken) begin
+        skid_valid <= 1'b1;
+      end
+      if (!skid_valid) begin
+        skid_last <= beat_last;
       end
       stream_done <= accept && cir_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (caught && lag_address[0] != '0) begin
-      prefetch[lag_address[0][1:0] - 2'd1] <= ram_wdata[0];
-    end else if (push) begin
-      prefetch[tail] <= returned;
-    end
-    if (caught && lag_address[0] == '0) begin
-      beat_i <= ram_wdata[0][47:24];
-      beat_q <= ram_wdata[0][23:0];
-    end else if (stream_start && stream_zero) begin
-      beat_i <= '0;
-      beat_q <= '0;
-    end else if (load_from_buffer) begin
-      beat_i <= stream_mode_zero ? '0 : prefetch[head][47:24];
-      beat_q <= stream_mode_zero ? '0 : prefetch[head][23:0];
-    end else if (load_returned) begin
-      beat_i <= returned[47:24];
-      beat_q <= returned[23:0];
+    if (!skid_valid) begin
+      skid <= beat;
     end
   end
 
-  assign cir_tdata = {{8{beat_i[23]}}, beat_i, {8{beat_q[23]}}, beat_q};
+  for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_port
+    kc_mux2 u_hold (
+      .a0(port_beat[bit_index]),
+      .a1(port_source[bit_index]),
+      .sel(port_load),
+      .y(port_next[bit_index])
+    );
+  end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || stored < 3'(PREFETCH));
+  always_ff @(posedge clk) begin
+    if (catch_zero) begin
+      port_beat <= ram_wdata[0];
+    end else if (stream_start && stream_zero) begin
+      port_beat <= '0;
+    end else begin
+      port_beat <= port_next;
+    end
+  end
+
+  assign cir_tdata = {{8{port_beat[47]}}, port_beat[47:24], {8{port_beat[23]}}, port_beat[23:0]};
 
 endmodule
