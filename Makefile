@@ -98,6 +98,7 @@ $(PLACE)/$(TOP).odb: $(PLACE)/inputs.sha256
 check: $(PLACE)/$(TOP).odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_ODB=$< $(OPENROAD) scripts/opfile_placement.tcl
+	CHECK_ODB=$< $(OPENROAD) scripts/check_port_register.tcl
 	@mkdir -p $(BUILD)/checks
 	$(KLAYOUT) -zz -r scripts/placement_picture.py -rd design=$(PLACE)/$(TOP).def -rd lefs=$(PLACE)/$(TOP).lefs \
 	  -rd image=$(BUILD)/checks/opfile_placement.png
@@ -134,16 +135,17 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 # Stages after placement and other targets
+# The sign-off follows the third ECO round, the second of two on sign-off's own
+# extraction; SIGNOFF_ECO=eco2 stops one round earlier.
+SIGNOFF_ECO ?= eco3
 include $(wildcard flow/*.mk)
 
-# From a clean checkout to the GDS with its ECO, then the whole sign-off run and
-# our own checks. Every check runs even when an earlier one fails.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
-# change that moves them. The sign-off follows the third ECO round, the second
-# of two on sign-off's own extraction; SIGNOFF_ECO=eco2 stops one round earlier.
+# From a clean checkout to the GDS with its ECO and the views, then the whole
+# sign-off run and our own checks. Every check runs even when an earlier one
+# fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
+# for a change that moves them; --release applies the release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO ?= eco3
-signoff: $(BUILD)/$(SIGNOFF_ECO)/done
+signoff: $(VIEWS)/done
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(SCAN)/$(TOP).odb || status=1; \
@@ -152,5 +154,11 @@ signoff: $(BUILD)/$(SIGNOFF_ECO)/done
 	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_FLAGS=--require-tree $(OPENROAD) scripts/check_targets.tcl || status=1; \
 	CHECK_ODB=$(PLACE)/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) scripts/opfile_placement.tcl || status=1; \
-	$(MAKE) views || status=1; \
+	CHECK_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) scripts/check_port_register.tcl || status=1; \
 	exit $$status
+
+# The LEF and the Liberty models are committed under views/, and sign-off holds
+# them to the ones just built. This copies a new build's over them.
+.PHONY: commit-views
+commit-views: $(VIEWS)/done
+	cp $(VIEWS)/$(TOP).lef $(foreach key,$(VIEW_KEYS),$(VIEWS)/$(TOP)_$(key).lib) views/

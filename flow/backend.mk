@@ -96,41 +96,39 @@ $(ECO2)/done $(ECO3)/done:
 
 # Views for chip integration
 # The views are written from the final database after the ECO rounds and from
-# sign-off's extraction of it, so they follow make signoff and never start it.
+# sign-off's extraction of it, and sign-off then holds the committed LEF and
+# Liberty models to them, so make signoff builds them first.
 VIEWS := $(BUILD)/views
 STA ?= sta -no_init -exit
-SIGNOFF_OUT := $(BUILD)/signoff/full
 VIEW_CORNERS := $(shell awk '/^set corners / {gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) print $$i "=" $$(i + 1)}' $(SETTINGS))
 ifeq ($(VIEW_CORNERS),)
 $(error no corners read from $(SETTINGS))
 endif
 corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_CORNERS)))
 VIEW_KEYS := $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst =, ,$(pair))))
-VIEW_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).gds $(SIGNOFF_OUT)/layout/final.odb \
-  $(foreach key,$(VIEW_KEYS),$(SIGNOFF_OUT)/parasitics/$(call corner_name,$(key)).spef)
+VIEW_PARASITICS := $(VIEWS)/signoff/parasitics
 VIEW_FILES := $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP).gds $(TOP)_func.sdc $(TOP)_shift.sdc \
   $(foreach key,$(VIEW_KEYS),$(TOP)_$(key).lib $(TOP)_$(key).spef)
 .PHONY: views
 views: $(VIEWS)/done
 
-# The final stage's rules would rebuild the flow behind the GDS, so the inputs
-# are checked here and hashed into the stamp rather than made prerequisites.
-# Sign-off keeps a copy of the database it extracted, which must be ours.
-$(VIEWS)/inputs.sha256: $(CONSTRAINTS) flow/views.tcl $(BACKEND_SETTINGS) FORCE
-	@for file in $(VIEW_INPUTS); do \
-	  [ -f $$file ] || { echo "$(@D): $$file is missing: the views need the results of make signoff"; exit 1; }; \
-	done
-	@cmp -s $(FINAL)/$(TOP).odb $(SIGNOFF_OUT)/layout/final.odb || \
-	  { echo "$(@D): $(FINAL)/$(TOP).odb is not the database that sign-off extracted: run make signoff again"; exit 1; }
+# The final database and GDS are hashed into the stamp rather than made
+# prerequisites, since the final stage's rules would rebuild them over the ECO.
+$(VIEWS)/inputs.sha256: $(BUILD)/$(SIGNOFF_ECO)/done $(CONSTRAINTS) flow/views.tcl $(BACKEND_SETTINGS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(VIEW_INPUTS) $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).gds $(filter-out $(BUILD)/$(SIGNOFF_ECO)/done FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+
+$(VIEWS)/signoff/done: $(VIEWS)/inputs.sha256
+	@rm -rf $(@D); mkdir -p $(@D)
+	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D),parasitics)
+	@touch $@
 
 # Timing models are written from a copy of the constraints without
 # set_driving_cell: write_timing_model counts the clock port's driver into
 # every arc (58 ps on the fast clock-to-output of cir_tvalid), and the top has
 # drivers of its own.
-$(VIEWS)/model/func.sdc: $(VIEWS)/inputs.sha256
+$(VIEWS)/model/func.sdc: $(VIEWS)/signoff/done
 	@rm -rf $(@D); mkdir -p $(@D)
 	@cp $(CONSTRAINTS) $(@D)
 	@sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*
@@ -138,17 +136,17 @@ $(VIEWS)/model/func.sdc: $(VIEWS)/inputs.sha256
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/model/func.sdc
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=timing VIEW_CORNER=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
-	  VIEW_PARASITICS=$(SIGNOFF_OUT)/parasitics VIEW_SDC=$< $(OPENROAD) flow/views.tcl,timing_$*)
+	  VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_SDC=$< $(OPENROAD) flow/views.tcl,timing_$*)
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/inputs.sha256
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/signoff/done
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=constraints VIEW_MODE=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
-	  VIEW_PARASITICS=$(SIGNOFF_OUT)/parasitics $(OPENROAD) flow/views.tcl,constraints_$*)
+	  VIEW_PARASITICS=$(VIEW_PARASITICS) $(OPENROAD) flow/views.tcl,constraints_$*)
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/inputs.sha256
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=physical FINAL_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) flow/views.tcl,physical)
 
-$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/inputs.sha256
-	cp $(SIGNOFF_OUT)/parasitics/$(call corner_name,$*).spef $@
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/signoff/done
+	cp $(VIEW_PARASITICS)/$(call corner_name,$*).spef $@
 
 $(VIEWS)/$(TOP).gds: $(VIEWS)/inputs.sha256
 	cp $(FINAL)/$(TOP).gds $@

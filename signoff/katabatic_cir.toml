@@ -76,3 +76,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_reset_sync_clk.u_release.q", "u_reset_sync_ring.u_release.q"]
 reason = "each domain watches the other's reset through a two-flop synchronizer, to ignore the handshake and to discard a capture cut by a ring reset"
+
+# Hand-off views
+# The committed abstract and timing models are those that make views builds
+# from the final database, before the sign-off run.
+[[rebuilt]]
+committed = "views/katabatic_cir.lef"
+built = "build/views/katabatic_cir.lef"
+
+[[rebuilt]]
+committed = "views/katabatic_cir_*.lib"
+built = "build/views/katabatic_cir_*.lib"
