@@ -114,6 +114,10 @@ set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # Nets that the ECO splits are routed again after its repair.
 set eco_slew_margin 10
 set eco_cap_margin 15
+# On sign-off's extraction a driver of the largest size whose slew is above
+# this (ns) on a path under the margin gets a buffer.
+set eco_driver_slew 0.5
+set eco_driver_buffer sg13g2_buf_4
 # Tied SRAM pins share a tie cell within stretches of this length.
 set tie_stretch 100.0
 

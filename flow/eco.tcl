@@ -219,6 +219,49 @@ if {[failing $before]} {
     set moves [list -sequence sizeup,swap]
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$moves
+
+  # Slow drivers without a larger size
+  # Sizing cannot mend a cell of the largest size that drives a long wire: R8
+  # ended 0.034 ns short behind a nand3_1 into 51 fF (0.71 ns of slew, 0.61 ns
+  # of delay at slow). On sign-off's extraction such a driver on a path under
+  # the margin gets a buffer beside it for all its loads.
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    set slow_nets {}
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin]
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} continue
+        if {[get_property $pin slew_max] < $eco_driver_slew} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+        if {![regexp {^(.*_)(\d+)$} [[[$iterm getInst] getMaster] getName] -> family size]} continue
+        set larger 0
+        foreach candidate {2 4 8 16} {
+          if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL"} {
+            set larger 1
+          }
+        }
+        if {!$larger && [$net getName] ni $slow_nets} {
+          lappend slow_nets [$net getName]
+        }
+      }
+    }
+
+    # Paths hold pointers into the timing graph, so the buffers go in after the walk.
+    set prefix [file tail $out]_driver
+    set count 0
+    foreach name $slow_nets {
+      set net [$block findNet $name]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      insert_buffer -buffer_cell $eco_driver_buffer -net [get_nets $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
+      incr count
+    }
+    puts "slow drivers without a larger size buffered: $count ([join $slow_nets {, }])"
+  }
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
