@@ -25,6 +25,7 @@ set scan_column 20.0
 # Liberty's fanout limit of 8 binds the tree, so no buffer drives more than
 # eight sinks.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_estimate_layer Metal4
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60

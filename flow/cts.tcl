@@ -17,6 +17,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
 
+# Clock wire estimate
+# The platform estimates clock wires at four times the resistance of Metal4 and
+# Metal5, where the router takes the long clock nets. On R8's final database the
+# trunk into the band read 0.56 ns on that estimate and 0.29 ns on sign-off's
+# extraction, so the balancing below evened out wire delay that was not there:
+# the flip-flop skew read 0.248 ns here and 0.433 ns on the extraction. With
+# Metal4's RC the estimate read 0.397 ns there.
+foreach corner [dict keys $corners] {
+  set_wire_rc -clock -layer $clock_estimate_layer -corner $corner
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
