@@ -151,7 +151,7 @@ signoff: $(VIEWS)/done
 	$(PYTHON) scripts/scan_shift.py $(SCAN)/$(TOP).odb || status=1; \
 	bash scripts/fourstate_reset.sh || status=1; \
 	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_SPEF_DIR=$(BUILD)/signoff/full/parasitics $(OPENROAD) scripts/opfile_report.tcl || status=1; \
-	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_FLAGS=--require-tree $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	CHECK_ODB=$(FINAL)/$(TOP).odb CHECK_SPEF_DIR=$(BUILD)/signoff/full/parasitics CHECK_FLAGS=--require-tree $(OPENROAD) scripts/check_targets.tcl || status=1; \
 	CHECK_ODB=$(PLACE)/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) scripts/opfile_placement.tcl || status=1; \
 	CHECK_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) scripts/check_port_register.tcl || status=1; \

@@ -1,4 +1,4 @@
-# Clock tree targets (CHECK_ODB=file [CHECK_FLAGS=--require-tree] openroad -no_init -exit this)
+# Clock tree targets (CHECK_ODB=file [CHECK_SPEF_DIR=folder] [CHECK_FLAGS=--require-tree] openroad -no_init -exit this)
 
 # scripts/check_floorplan.tcl judges the aspect ratio, the starting
 # utilization and the pin sides, so this check leaves them out.
@@ -48,7 +48,24 @@ if {$direct} {
 set clock_tree_built 1
 set_parasitics
 read_constraints constraints/func.sdc
-estimate_parasitics -placement
+
+# Parasitics
+# A routed database is judged on sign-off's extraction (CHECK_SPEF_DIR): on R8
+# the placement estimates read the flip-flop skew 0.248 ns, the extraction 0.413.
+if {[info exists ::env(CHECK_SPEF_DIR)]} {
+  foreach corner [dict keys $corners] {
+    set spef $::env(CHECK_SPEF_DIR)/[dict get $corners $corner].spef
+    if {![file exists $spef]} {
+      puts "targets check: failed, no parasitics file $spef"
+      exit 1
+    }
+    read_spef -corner $corner $spef
+  }
+  puts "info parasitics: sign-off's extraction in $::env(CHECK_SPEF_DIR)"
+} else {
+  estimate_parasitics -placement
+  puts "info parasitics: placement estimates"
+}
 
 # Slow corner clock arrivals
 # STA gives a pin's arrivals per scene only through its path tags, whose
