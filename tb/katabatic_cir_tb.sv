@@ -11,11 +11,16 @@ module katabatic_cir_tb;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_CIR_WORDS = 32 * LAGS;
   localparam int BLOCK_CYCLES_LIMIT = 7400;
+  // Block cycles of the workload case as the engine has them, pinned so that a cir_tvalid one cycle early or late
+  // shows; a deliberate change of the engine's timing has to update it.
+  localparam int WORKLOAD_BLOCK_CYCLES = 6533;
   localparam int FULL_RATE_LOAD = 2 * (SYMBOL_BEATS - 1);
   localparam int TRANSFORM_CYCLES_MIN = 6144;
   localparam int SETUP_CYCLES_MIN = 2560;
   // code setup: clk cycles from an accepted cir_tlast beat to smp_ready, with a configuration pending
   localparam int SETUP_CYCLES = 3137;
+  // the same with no configuration pending
+  localparam int RESUME_CYCLES = 3;
   localparam int STALL_LIMIT = 24000;
   localparam int WATCHDOG_CYCLES = 180000;
   localparam int ERROR_LIMIT = 25;
@@ -61,6 +66,9 @@ module katabatic_cir_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
+  localparam int READY_FIRST_LOW = 3;
+  localparam int READY_TOGGLE = 4;
+  localparam int READY_SHORT_STALLS = 5;
 
   // clocks
   real  clk_period = 7.142;
@@ -398,12 +406,35 @@ module katabatic_cir_tb;
   int stall_cir = -1;
   bit stall_done = 1'b0;
   int cir_lag = 0;
+  bit stream_open = 1'b0;
+  int short_stall_left = 0;
+  int short_stall_gap = 0;
 
   initial begin : ready_driver
     forever begin
       clk_tick();
       case (ready_mode)
         READY_RANDOM: cir_tready = $urandom_range(99) < ready_percent;
+        // low only in the first cycle of each CIR's first beat
+        READY_FIRST_LOW: cir_tready = !(cir_tvalid && !stream_open);
+        READY_TOGGLE: cir_tready = !cir_tready;
+        // Stalls of one or two cycles, each followed by at least three ready cycles, so that every stall seen
+        // at the port has exactly the length drawn.
+        READY_SHORT_STALLS: begin
+          if (short_stall_left > 0) begin
+            short_stall_left--;
+            cir_tready = 1'b0;
+          end else if (short_stall_gap > 0) begin
+            short_stall_gap--;
+            cir_tready = 1'b1;
+          end else if ($urandom_range(7) == 0) begin
+            short_stall_left = $urandom_range(1);
+            short_stall_gap = 3 + $urandom_range(5);
+            cir_tready = 1'b0;
+          end else begin
+            cir_tready = 1'b1;
+          end
+        end
         READY_STALL: begin
           if (stall_cir < 0 && cir_started > 0 && cir_lag >= stall_lag) begin
             stall_cir = cir_started;
@@ -441,12 +472,14 @@ module katabatic_cir_tb;
   longint packet_first_cycles [$];
   longint tlast_cycles [$];
   longint ready_after_tlast [$];
+  int     stream_cycles [$];
 
   // symbol timing
   bit     measure_armed = 1'b0;
   bit     measure_stream = 1'b0;
   longint measure_start = 0;
   longint measure_last_beat = 0;
+  int     stream_block_cycles [$];
 
   function automatic void frame_reset();
     frame_in_packet = 1'b0;
@@ -541,10 +574,12 @@ module katabatic_cir_tb;
     if (total > worst_block_cycles) begin
       worst_block_cycles = total;
     end
+    if (measure_stream) begin
+      stream_block_cycles.push_back(total);
+    end
   endfunction
 
   // CIR stream and interrupt state
-  bit          stream_open = 1'b0;
   int          lag_errors = 0;
   bit          tlast_reported = 1'b0;
   bit          irq_expect_low = 1'b0;
@@ -554,6 +589,12 @@ module katabatic_cir_tb;
   logic        prev_cir_ready = 1'b0;
   logic        prev_cir_last = 1'b0;
   logic [63:0] prev_cir_data = '0;
+  longint      stream_start = 0;
+  int          stream_stalled = 0;
+  bit          gap_reported = 1'b0;
+  int          stall_run = 0;
+  int          stall_runs [4] = '{0, 0, 0, 0};
+  int          first_beat_stalls = 0;
   int          rst_low_cycles = 0;
   longint      release_cycle = -1;
   longint      first_ready_after_release = -1;
@@ -624,6 +665,12 @@ module katabatic_cir_tb;
         cirs_owed--;
       end
       tlast_cycles.push_back(cycle);
+      check(cycle - stream_start + 1 == LAGS + stream_stalled,
+            $sformatf("CIR %0d took %0d cycles from cir_tvalid rising to its cir_tlast beat, with cir_tready low in %0d",
+                      cir_done, cycle - stream_start + 1, stream_stalled));
+      $display("CIR %0d: %0d beats in %0d cycles, cir_tready low in %0d", cir_done, LAGS, cycle - stream_start + 1,
+               stream_stalled);
+      stream_cycles.push_back(int'(cycle - stream_start + 1));
       cir_done++;
       cir_done_since_reset++;
       cir_lag = 0;
@@ -682,9 +729,28 @@ module katabatic_cir_tb;
           fail("cir_tdata or cir_tlast changed while cir_tready was low");
         end
       end
+
+      // a beat every cycle that cir_tready is high, and nothing right after cir_tlast
+      if (prev_cir_valid && prev_cir_ready) begin
+        if (stream_open && !cir_tvalid && !gap_reported) begin
+          gap_reported = 1'b1;
+          fail($sformatf("cir_tvalid low in the cycle after lag %0d was accepted", cir_lag - 1));
+        end
+        if (!stream_open && cir_tvalid) begin
+          fail("cir_tvalid high in the cycle after the cir_tlast beat was accepted");
+        end
+      end
+
       if (cir_tvalid) begin
         if (!stream_open) begin
           stream_open = 1'b1;
+          stream_start = cycle;
+          stream_stalled = 0;
+          stall_run = 0;
+          gap_reported = 1'b0;
+          if (!cir_tready) begin
+            first_beat_stalls++;
+          end
           cir_started++;
           lag_errors = 0;
           tlast_reported = 1'b0;
@@ -698,7 +764,14 @@ module katabatic_cir_tb;
           tlast_reported = 1'b1;
           fail($sformatf("cir_tlast is %0b on lag %0d", cir_tlast, cir_lag));
         end
-        if (cir_tready) begin
+        if (!cir_tready) begin
+          stream_stalled++;
+          stall_run++;
+        end else begin
+          if (stall_run != 0) begin
+            stall_runs[stall_run < 3 ? stall_run : 3]++;
+            stall_run = 0;
+          end
           cir_accept();
         end
       end
@@ -1234,9 +1307,76 @@ module katabatic_cir_tb;
     check_summary(0, 2, 1'b1, 1'b0);
   endtask
 
+  // Short cir_tready patterns, one CIR each, with the packets queued back to back. The case in slot 0 is
+  // configured and its earlier copies have streamed.
+  task automatic test_stream_patterns(input int copies_before);
+    int     modes [$];
+    int     first_cir;
+    int     first_packet;
+    int     packets;
+    int     cir;
+    int     first_low_before;
+    int     runs_before [4];
+    longint deadline;
+    modes = {READY_FIRST_LOW, READY_TOGGLE, READY_SHORT_STALLS, READY_ALWAYS};
+    check(cir_total[0] == 1, "bench: the stream patterns need a case of one CIR");
+    first_cir = cir_done;
+    first_packet = packet_first_cycles.size();
+    packets = packets_in(0);
+    foreach (modes[index]) play_case(0, 0);
+
+    foreach (modes[index]) begin
+      first_low_before = first_beat_stalls;
+      runs_before = stall_runs;
+      ready_mode = modes[index];
+      deadline = cycle + 2 * STALL_LIMIT;
+      while (cir_done <= first_cir + index) begin
+        clk_tick();
+        if (cycle > deadline) begin
+          give_up($sformatf("stalled waiting for the CIR of cir_tready pattern %0d", index));
+          return;
+        end
+      end
+      cir = first_cir + index;
+      case (modes[index])
+        READY_FIRST_LOW: begin
+          check(first_beat_stalls == first_low_before + 1,
+                "bench: cir_tready was not low in the cycle the first beat became valid");
+          check(stream_cycles[cir] == LAGS + 1,
+                $sformatf("CIR %0d took %0d cycles with cir_tready low for its first beat's first cycle", cir,
+                          stream_cycles[cir]));
+        end
+        READY_TOGGLE: begin
+          check(stream_cycles[cir] == 2 * LAGS - 1 || stream_cycles[cir] == 2 * LAGS,
+                $sformatf("CIR %0d took %0d cycles with cir_tready toggling", cir, stream_cycles[cir]));
+        end
+        READY_SHORT_STALLS: begin
+          $display("stalls of one cycle %0d, of two %0d", stall_runs[1] - runs_before[1],
+                   stall_runs[2] - runs_before[2]);
+          check(stall_runs[1] - runs_before[1] >= 8 && stall_runs[2] - runs_before[2] >= 8,
+                "bench: too few stalls of one and two cycles at the port");
+          check(stall_runs[3] == runs_before[3], "bench: a stall longer than two cycles in the short-stall pattern");
+        end
+        default: begin
+          check(stream_cycles[cir] == LAGS,
+                $sformatf("CIR %0d took %0d cycles with cir_tready high throughout", cir, stream_cycles[cir]));
+        end
+      endcase
+    end
+    ready_mode = READY_ALWAYS;
+    wait_quiet(cir_done);
+
+    // each next packet was offered while the CIR before it streamed
+    for (int index = 0; index + 1 < modes.size(); index++) begin
+      check_setup_gap(first_packet + (index + 1) * packets, first_cir + index, RESUME_CYCLES);
+    end
+    check_summary(0, copies_before + modes.size(), 1'b1, 1'b0);
+  endtask
+
   // A configuration pending at the end of a CIR is taken when its cir_tlast beat is accepted, so smp_ready rises
-  // exactly SETUP_CYCLES later. The next packet's first beat is offered by then and is accepted in that cycle.
-  function automatic void check_setup_gap(input int packet, input int cir);
+  // exactly SETUP_CYCLES later, and RESUME_CYCLES later with none. The next packet's first beat is offered by
+  // then and is accepted in that cycle.
+  function automatic void check_setup_gap(input int packet, input int cir, input int expected = SETUP_CYCLES);
     longint setup;
     if (packet >= packet_first_cycles.size() || cir >= ready_after_tlast.size()) begin
       fail($sformatf("bench: packet %0d or smp_ready after CIR %0d not seen", packet, cir));
@@ -1244,9 +1384,9 @@ module katabatic_cir_tb;
       fail($sformatf("bench: rst_n fell between CIR %0d and smp_ready", cir));
     end else begin
       setup = ready_after_tlast[cir] - tlast_cycles[cir];
-      check(setup == SETUP_CYCLES,
-            $sformatf("smp_ready rose %0d cycles after the cir_tlast beat of CIR %0d, expected %0d for the code setup",
-                      setup, cir, SETUP_CYCLES));
+      check(setup == expected,
+            $sformatf("smp_ready rose %0d cycles after the cir_tlast beat of CIR %0d, expected %0d%s", setup, cir,
+                      expected, expected == SETUP_CYCLES ? " for the code setup" : " with no configuration pending"));
       check(packet_first_cycles[packet] == ready_after_tlast[cir],
             $sformatf("packet %0d began %0d cycles after smp_ready rose with its first beat offered", packet,
                       packet_first_cycles[packet] - ready_after_tlast[cir]));
@@ -1890,8 +2030,9 @@ module katabatic_cir_tb;
   // Each test runs in a process of its own, which keeps the code Verilator generates for each one small.
   bit    tests_started = 1'b0;
   bit    test_done = 1'b0;
-  string known_tests [$] = '{"workload", "ramp", "drift", "scaling", "wrap", "framing", "backpressure", "commit",
-                             "reset_compute", "reset_ring", "capture", "ring"};
+  // The stream patterns also run at the end of backpressure, which is how the full run reaches them.
+  string known_tests [$] = '{"workload", "ramp", "drift", "scaling", "wrap", "framing", "backpressure", "stream",
+                             "commit", "reset_compute", "reset_ring", "capture", "ring"};
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1957,6 +2098,15 @@ module katabatic_cir_tb;
       if (test_name == "workload") begin
         check(symbols_measured > 0, "no symbol was timed");
         $display("FIGURE block_cycles %0d", worst_block_cycles);
+        if (case_override == "") begin
+          check(stream_block_cycles.size() == cir_done, "bench: a CIR whose last symbol was not timed");
+          foreach (stream_block_cycles[index]) begin
+            check(stream_block_cycles[index] == WORKLOAD_BLOCK_CYCLES,
+                  $sformatf("block_cycles %0d to cir_tvalid of CIR %0d, expected %0d", stream_block_cycles[index],
+                            index, WORKLOAD_BLOCK_CYCLES));
+          end
+          check_setup_gap(1, 0, RESUME_CYCLES);
+        end
       end
       test_done = 1'b1;
     end
@@ -1966,6 +2116,13 @@ module katabatic_cir_tb;
     wait (tests_started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      test_stream_patterns(2);
+      test_done = 1'b1;
+    end else if (test_name == "stream") begin
+      load_case(0, "short");
+      start_up(1'b0);
+      configure_case(0);
+      test_stream_patterns(0);
       test_done = 1'b1;
     end
   end
