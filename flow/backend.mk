@@ -125,14 +125,16 @@ $(VIEWS)/signoff/done: $(VIEWS)/inputs.sha256
 	@touch $@
 
 # Timing models are written from a copy of the constraints without
-# set_driving_cell: write_timing_model counts the clock port's driver into
-# every arc (58 ps on the fast clock-to-output of cir_tvalid), and the top has
-# drivers of its own.
+# set_driving_cell and set_load. write_timing_model counts the clock port's
+# driver into every arc (58 ps on the fast clock-to-output of cir_tvalid), and
+# the top has drivers of its own. The port budgets update timing while the
+# loads are set, and the model then added each load again through its tables
+# (up to 0.143 ns at slow on R8's CIR outputs).
 $(VIEWS)/model/func.sdc: $(VIEWS)/signoff/done
 	@rm -rf $(@D); mkdir -p $(@D)
 	@cp $(CONSTRAINTS) $(@D)
-	@sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*
-	@if grep -n set_driving_cell $(@D)/*; then echo "$(@D): set_driving_cell left in the model's constraints"; exit 1; fi
+	@sed -i '/^[[:space:]]*\(set_driving_cell\|set_load\)/d' $(@D)/*
+	@if grep -n 'set_driving_cell\|set_load' $(@D)/*; then echo "$(@D): set_driving_cell or set_load left in the model's constraints"; exit 1; fi
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/model/func.sdc
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=timing VIEW_CORNER=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
@@ -151,9 +153,14 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/signoff/done
 $(VIEWS)/$(TOP).gds: $(VIEWS)/inputs.sha256
 	cp $(FINAL)/$(TOP).gds $@
 
+# Each model is then held to the flat timing of the routed block at its corner,
+# port by port.
 $(VIEWS)/done: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-  $(foreach key,$(VIEW_KEYS),$(VIEWS)/$(TOP)_$(key).lib $(VIEWS)/$(TOP)_$(key).spef) scripts/check_views.tcl
+  $(foreach key,$(VIEW_KEYS),$(VIEWS)/$(TOP)_$(key).lib $(VIEWS)/$(TOP)_$(key).spef) scripts/check_views.tcl \
+  scripts/compare_views.tcl
 	$(call run,CHECK_VIEWS=$(@D) CHECK_CORNERS="$(VIEW_KEYS)" $(STA) scripts/check_views.tcl,check)
 	@grep -E '^(PASS|FAIL)|clock-to-output' $(@D)/check.log
+	$(call run,COMPARE_VIEWS=$(@D) COMPARE_CORNERS="$(VIEW_KEYS)" COMPARE_OUT=$(@D)/compare $(STA) scripts/compare_views.tcl,compare)
+	@grep -E '^FAIL|largest difference' $(@D)/compare.log
 	@cd $(@D) && ls -l $(VIEW_FILES)
 	@touch $@
