@@ -37,6 +37,23 @@ foreach line [split $header \n] {
 verdict [expr {[dict size $ports] > 0 && [dict exists $ports $output_port]}] \
   "netlist $design.v: [dict size $ports] ports, $output_port among them"
 
+# Constraints of each mode, standing alone
+foreach mode {func shift} {
+  set path $folder/${design}_$mode.sdc
+  if {![file exists $path]} {
+    verdict 0 "$path is missing"
+    continue
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set sourced [regexp -all -line {^\s*source\M} $text]
+  set helpers [regexp -all -line {at_mean_arrival|/opt/} $text]
+  set clocks [regexp -all -line {^\s*create_clock\M} $text]
+  verdict [expr {$sourced == 0 && $helpers == 0 && $clocks > 0}] \
+    "$mode constraints stand alone: $clocks clocks, $sourced source commands, $helpers helper references"
+}
+
 # Liberty, one library a corner
 define_corners {*}$order
 set libraries {}
