@@ -107,7 +107,7 @@ endif
 corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_CORNERS)))
 VIEW_KEYS := $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst =, ,$(pair))))
 VIEW_PARASITICS := $(VIEWS)/signoff/parasitics
-VIEW_FILES := $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP).gds $(TOP)_func.sdc $(TOP)_shift.sdc \
+VIEW_FILES := $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP).gds $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_chains.txt \
   $(foreach key,$(VIEW_KEYS),$(TOP)_$(key).lib $(TOP)_$(key).spef)
 .PHONY: views
 views: $(VIEWS)/done
@@ -153,9 +153,13 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/signoff/done
 $(VIEWS)/$(TOP).gds: $(VIEWS)/inputs.sha256
 	cp $(FINAL)/$(TOP).gds $@
 
+# Scan chain order: chain, position from scan_in, flip-flop and clock
+$(VIEWS)/$(TOP)_chains.txt: $(VIEWS)/inputs.sha256
+	cp $(SCAN)/chains.txt $@
+
 # Each model is then held to the flat timing of the routed block at its corner,
 # port by port.
-$(VIEWS)/done: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+$(VIEWS)/done: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_chains.txt \
   $(foreach key,$(VIEW_KEYS),$(VIEWS)/$(TOP)_$(key).lib $(VIEWS)/$(TOP)_$(key).spef) scripts/check_views.tcl \
   scripts/compare_views.tcl
 	$(call run,CHECK_VIEWS=$(@D) CHECK_CORNERS="$(VIEW_KEYS)" $(STA) scripts/check_views.tcl,check)
