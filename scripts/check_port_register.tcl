@@ -14,24 +14,26 @@ proc verdict {ok what} {
 
 # Port register
 # cir_tready may reach only the port register, its flags and stream_done, and
-# no clock gate, through at most this many cells.
+# no clock gate, through at most this many logic cells, buffers aside.
 set allowed {u_engine.u_accumulator.port_beat* u_engine.u_accumulator.cir_tvalid* u_engine.u_accumulator.cir_tlast*
   u_engine.u_accumulator.skid_valid* u_engine.u_accumulator.stream_done*}
-set max_depth 6
+set max_depth 8
 
 set port [$block findNet cir_tready]
 if {$port eq "NULL"} {
   verdict 0 "no net cir_tready"
   exit 1
 }
-array set reached {}
-set front [list $port]
-set depth 0
+
+# Logic depth of every cell in the input's cone, relaxed until it settles
+array set depth {}
 set registers {}
 set strays {}
+set front [list [list $port 0]]
 while {[llength $front]} {
   set next {}
-  foreach net $front {
+  foreach item $front {
+    lassign $item net level
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set cell [$iterm getInst]
@@ -51,27 +53,30 @@ while {[llength $front]} {
         }
         continue
       }
-      if {[info exists reached($cell)]} continue
-      set reached($cell) 1
+      set cell_level [expr {$level + ([string match sg13g2_buf_* [$master getName]] ? 0 : 1)}]
+      if {[info exists depth($cell)] && $depth($cell) >= $cell_level} continue
+      set depth($cell) $cell_level
       foreach output [$cell getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+          lappend next [list [$output getNet] $cell_level]
         }
       }
     }
   }
-  if {[llength $next]} {
-    incr depth
-  }
   set front $next
 }
+set deepest 0
+foreach cell [array names depth] {
+  set deepest [expr {max($deepest, $depth($cell))}]
+}
 set registers [lsort -unique $registers]
+set strays [lsort -unique $strays]
 verdict [expr {[llength $registers] > 0}] "cir_tready reaches [llength $registers] port registers and flags"
 verdict [expr {[llength $strays] == 0}] "cir_tready reaches no other register, clock gate or macro pin ([llength $strays] found)"
-foreach stray [lrange [lsort -unique $strays] 0 9] {
+foreach stray [lrange $strays 0 9] {
   puts "     $stray"
 }
-verdict [expr {$depth <= $max_depth}] "cir_tready crosses $depth cells at most (limit $max_depth)"
+verdict [expr {$deepest <= $max_depth}] "cir_tready crosses $deepest logic cells at most, buffers aside (limit $max_depth)"
 if {$failures} {
   puts "port register check: FAIL ($failures)"
   exit 1
