@@ -100,8 +100,10 @@ proc remove_rebuffer_chains {} {
 
 # Routing
 # Crowding Metal2 slows detailed routing most, so global routing leaves more of
-# it and of Metal3 free than of the upper layers.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# it and of Metal3 free than of the upper layers. At 0.15 on Metal5, R9's first
+# global route ended with one horizontal overflow there (21 of 20 tracks in one
+# cell near x 1530 um, y 680 um), with the layer 38% used.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set antenna_iterations 5
