@@ -100,10 +100,12 @@ proc remove_rebuffer_chains {} {
 
 # Routing
 # Crowding Metal2 slows detailed routing most, so global routing leaves more of
-# it and of Metal3 free than of the upper layers. At 0.15 on Metal5, R9's first
-# global route ended with one horizontal overflow there (21 of 20 tracks in one
-# cell near x 1530 um, y 680 um), with the layer 38% used.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
+# it free than of the layers above. R9's global route with 0.65, 0.5, 0.15 and
+# 0.15 ended with one overflow on Metal5 next to cir0, and with 0.10 on Metal5
+# it had none but sent a 450 um control net of the stream 4 mm round the code0
+# and cir0 row through the die's margin (1.84 ns, WNS -2.09 ns), its usage 41%.
+# These gave no overflow, that net 670 um and WNS -0.54 ns, at 32% usage.
+set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set antenna_iterations 5
