@@ -106,7 +106,7 @@ $(error no corners read from $(SETTINGS))
 endif
 corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_CORNERS)))
 VIEW_KEYS := $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst =, ,$(pair))))
-VIEW_PARASITICS := $(VIEWS)/signoff/parasitics
+VIEW_PARASITICS := $(VIEWS)/extraction/signoff/parasitics
 VIEW_FILES := $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP).gds $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_chains.txt \
   $(foreach key,$(VIEW_KEYS),$(TOP)_$(key).lib $(TOP)_$(key).spef)
 .PHONY: views
@@ -119,9 +119,10 @@ $(VIEWS)/inputs.sha256: $(BUILD)/$(SIGNOFF_ECO)/done $(CONSTRAINTS) flow/views.t
 	@sha256sum $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).gds $(filter-out $(BUILD)/$(SIGNOFF_ECO)/done FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
-$(VIEWS)/signoff/done: $(VIEWS)/inputs.sha256
+# Sign-off's extraction, in a folder of its own below the log
+$(VIEWS)/extraction/done: $(VIEWS)/inputs.sha256
 	@rm -rf $(@D); mkdir -p $(@D)
-	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D),parasitics)
+	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
 	@touch $@
 
 # Timing models are written from a copy of the constraints without
@@ -130,7 +131,7 @@ $(VIEWS)/signoff/done: $(VIEWS)/inputs.sha256
 # the top has drivers of its own. The port budgets update timing while the
 # loads are set, and the model then added each load again through its tables
 # (up to 0.143 ns at slow on R8's CIR outputs).
-$(VIEWS)/model/func.sdc: $(VIEWS)/signoff/done
+$(VIEWS)/model/func.sdc: $(VIEWS)/extraction/done
 	@rm -rf $(@D); mkdir -p $(@D)
 	@cp $(CONSTRAINTS) $(@D)
 	@sed -i '/^[[:space:]]*\(set_driving_cell\|set_load\)/d' $(@D)/*
@@ -140,14 +141,14 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/model/func.sdc
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=timing VIEW_CORNER=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
 	  VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_SDC=$< $(OPENROAD) flow/views.tcl,timing_$*)
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/signoff/done
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/extraction/done
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=constraints VIEW_MODE=$* FINAL_ODB=$(FINAL)/$(TOP).odb \
 	  VIEW_PARASITICS=$(VIEW_PARASITICS) $(OPENROAD) flow/views.tcl,constraints_$*)
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/inputs.sha256
 	$(call run,STAGE_OUT=$(@D) VIEW_STEP=physical FINAL_ODB=$(FINAL)/$(TOP).odb $(OPENROAD) flow/views.tcl,physical)
 
-$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/signoff/done
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/extraction/done
 	cp $(VIEW_PARASITICS)/$(call corner_name,$*).spef $@
 
 $(VIEWS)/$(TOP).gds: $(VIEWS)/inputs.sha256
