@@ -135,9 +135,9 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 # Stages after placement and other targets
-# The sign-off follows the third ECO round, the second of two on sign-off's own
-# extraction; SIGNOFF_ECO=eco2 stops one round earlier.
-SIGNOFF_ECO ?= eco3
+# The views and sign-off follow the clock pin ECO after the third ECO round;
+# SIGNOFF_ECO=eco3 or eco2 stops earlier.
+SIGNOFF_ECO ?= clock_eco
 include $(wildcard flow/*.mk)
 
 # From a clean checkout to the GDS with its ECO and the views, then the whole

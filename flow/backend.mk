@@ -2,7 +2,7 @@
 
 BACKEND_SETTINGS := flow/backend_settings.tcl $(SETTINGS) flow/common.tcl
 
-.PHONY: scan cts route final eco eco2 backend
+.PHONY: scan cts route final eco eco2 eco3 clock_eco backend
 backend: eco
 
 # Scan stitching
@@ -90,6 +90,19 @@ $(ECO2)/done $(ECO3)/done:
 	@rm -rf $(@D); mkdir -p $(@D)
 	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
+	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
+	@touch $@
+
+# Register clock pins with slow edges on sign-off's extraction of the last
+# round, each given a buffer beside it; R9's tree left one far from its leaf.
+CLOCK_ECO := $(BUILD)/clock_eco
+clock_eco: $(CLOCK_ECO)/done
+
+$(CLOCK_ECO)/done: $(ECO3)/done flow/clock_eco.tcl
+	@rm -rf $(@D); mkdir -p $(@D)
+	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
+	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/clock_eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
