@@ -233,9 +233,15 @@ Each is kept here with the case that shows it.
      - moderate
      - after the tree, the clock pins of late clock gates and late leaf
        buffers move to an earlier clock net within 300 um, and early leaves
-       get a buffer
-     - run record of the skew attempts (0.241 ns on R6's scan database);
-       ``scripts/check_targets.tcl`` on R8's final database, 0.248 ns
+       get a buffer. That read 0.248 ns on R8's final database with placement
+       estimates, but 0.433 ns on sign-off's extraction, since the platform's
+       clock wire estimate has four times the resistance of the layers the
+       long clock nets take. The tree stage now estimates clock wires with
+       Metal4's RC, which brought R9 to 0.380 ns on the extraction, and
+       0.403 ns after the clock pin ECO buffered its latest leaf. Open: the
+       row stays on the pending list
+     - run record of the skew attempts; ``scripts/check_targets.tcl`` on the
+       final database with sign-off's extraction (R8 0.433 ns, R9 0.403 ns)
    * - RV-6
      - The thinnest setup path at sign-off ran from ``cir_tready`` into the
        enable of the accumulator prefetch's clock gate (+0.092 ns in R6). The
@@ -243,12 +249,19 @@ Each is kept here with the case that shows it.
        budget counts from the mean flip-flop, and the logic lay about 500 um
        from the pin, so a longer channel at the chip top breaks it first
      - moderate
-     - the stream output stage (its registers and clock gates, and the logic
-       from ``cir_tready``) is placed in a strip under the CIR pins. Open: in
-       R8 the path is still the worst after the clock tree (+0.097 ns), since
-       the strip shortened its wire but not its 2.08 ns of logic from the pin
-       nor the gate's early clock. A register at the port is the next step
-     - R8 after the clock tree; sign-off of R8
+     - a strip under the CIR pins for the stream output stage (R8) shortened
+       the wire but left the path the worst after the tree (+0.097 ns). The
+       stream now ends in a port register with a skid entry: ``cir_tready``
+       reaches only the port register's hold multiplexers and its flags, and
+       the stages in front see the skid entry's state, a register, as ready.
+       The port's behaviour and throughput are unchanged
+     - bench ``backpressure`` with the stream patterns at the port (first beat
+       stalled, toggling, one- and two-cycle stalls, 508 beats in 508 cycles
+       with ``cir_tready`` high); ``scripts/check_port_register.tcl`` on the
+       placed and final databases (fails on R8's, 264 other endpoints); R9
+       sign-off, where ``cir_tready`` has +0.331 ns at slow into the port
+       register (R8 +0.222 ns into a clock-gate enable); it stays the thinnest
+       setup path only at typical and fast (+1.495 and +2.166 ns)
 
 Surviving mutants
 -----------------

@@ -507,7 +507,8 @@ operand file's selection was then behavioural code, and building it from the
 library's multiplexer cells (run record R7) took the operand file alone from
 17,727 cells to 4,342 and the block to 42,702 cells without the mapping's
 buffers. The planned size is corrected to about 43,000 cells, within the
-ceiling of 64,000. The flip-flops are about 2,300 more than planned, mostly the
+ceiling of 64,000. The stream's port register later added 428 cells, 43,130 in
+all (run record R9). The flip-flops are about 2,300 more than planned, mostly the
 accumulator's lag buffer and pipeline (1,377) and the ring node with the clk
 side of its crossing (990). With them the cells take about 0.87 mm\ :sup:`2`,
 so the core is about 3,530 um by 850 um.
@@ -516,9 +517,12 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit 4b2561d, after the last changes that the
-first full pass called for (run record R2). It is frozen again at e82d6c3,
+first full pass called for (run record R2). It was frozen again at e82d6c3,
 which builds the operand file from multiplexer cells (design review RV-1, run
-record R7). The outline comes from the floorplan of that RTL's netlist:
+record R7). A port register for the CIR stream followed at 9559664 (design
+review RV-6, run record R9). The outline comes from the floorplan of each
+RTL's netlist, so the port register's 428 cells grew the die by 0.5%, within
+the outline goal of 3,207,100 um\ :sup:`2`:
 
 .. list-table::
    :header-rows: 1
@@ -526,19 +530,25 @@ record R7). The outline comes from the floorplan of that RTL's netlist:
    * - Item
      - First freeze (4b2561d)
      - Second freeze (e82d6c3)
+     - Port register (9559664)
    * - Die (the outline)
      - 3,579.84 um by 895.86 um, 4.00:1
      - 3,574.56 um by 892.08 um, 4.01:1, 3,188,793 um\ :sup:`2`
+     - 3,577.92 um by 895.86 um, 3.99:1, 3,205,315 um\ :sup:`2`
    * - Core
      - 3,539.52 um by 850.50 um
      - 3,534.24 um by 846.72 um
+     - 3,537.60 um by 850.50 um
    * - Core margin
+     - 20.16 um at the sides, 22.68 um at the top and bottom
      - 20.16 um at the sides, 22.68 um at the top and bottom
      - 20.16 um at the sides, 22.68 um at the top and bottom
    * - Starting utilization
      - 53.00%, from 882,286 um\ :sup:`2` of cells and 713,127 um\ :sup:`2`
        of SRAM
      - 53.00%, from 872,843 um\ :sup:`2` of cells and 713,127 um\ :sup:`2`
+       of SRAM
+     - 53.00%, from 881,463 um\ :sup:`2` of cells and 713,127 um\ :sup:`2`
        of SRAM
 
 From here on an RTL change needs a reason from a report, a review or a failing

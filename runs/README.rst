@@ -131,6 +131,16 @@ placement estimates, so hold there means little.
      - 0 (router); deck: none (main and extra rules; density not run)
      - 1,800,717 (cells 1,087,590 at sign-off, SRAMs 713,127)
      - 13c98f4, eco.tcl of 6f3b741
+   * - R9
+     - clean clone to the GDS with three ECO rounds and the views, then the
+       whole sign-off run at the release bars
+     - +0.015
+     - 0
+     - +0.011
+     - 0
+     - 0 (router); deck: none (590 rules; density not run)
+     - 1,808,032 (cells 1,094,905 at sign-off, SRAMs 713,127)
+     - flow 42cd367, views 2830ae2, release run f36192c
 
 Records
 -------
@@ -154,7 +164,11 @@ Records
   and for the stream output stage, judged at placement.
 * ``r8_second_freeze.rst``: the second freeze from a clean checkout, the ECO
   faults it met, and the whole sign-off run.
+* ``r9_release.rst``: the port register, the calibrated clock estimate, the
+  global route settings, the clock pin ECO, the views and the release runs
+  of 1.0.
 
-``signoff.csv`` holds the main figures of R8 after its fourth ECO round, as
-``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Sign-off's ``record`` check compares later runs with it.
+``signoff.csv`` holds the main figures of R9's final database, as
+``signoff run --record --only`` wrote them for the checks that give those
+figures; sign-off refuses to record in a release run. Sign-off's ``record``
+check compares later runs with it.

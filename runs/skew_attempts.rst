@@ -161,3 +161,33 @@ pins add clock wires of up to 300 um that the tree builder did not plan,
 and their slews were not looked at on their own. Routing, the ECO rounds
 and sign-off were not run, so port register skew and the routed spread
 are still open.
+
+On sign-off's extraction (R8 and R9)
+------------------------------------
+
+The attempts above were judged on placement estimates, as was R8's 0.248 ns
+on its final database. Read on sign-off's extraction of that database, the
+spread was 0.433 ns, and both ends lay in the operand file (entry 9 of half 1
+at 2.553 ns, entry 4 at 2.986 ns). Walking both clock paths stage by stage
+showed the cause: the platform estimates clock wires at 2.49 ohm/mm, four
+times Metal4's and Metal5's, where the router takes the long clock nets. The
+estimate put 0.56 ns on the trunk into the band where the extraction has
+0.29 ns, and 0.43 ns on one long leaf branch where it has 0.25, while chains
+of buffers with short wires read alike in both. The balancing had evened out
+wire delay that the routed tree does not have. With Metal4's RC for clock
+wires, the same database read 0.397 ns, close to the extraction.
+
+4. Calibrated estimate (``clock_estimate_layer``): the tree stage estimates
+   clock wires with Metal4's RC, so that the tree builder and the balancing
+   rounds see the routed tree's delays. In R9 the tree stage gave a spread
+   of 0.343 ns at slow (2.897 to 3.240 ns) and 0.195 ns at fast, with 18
+   buffers behind early gates, 12 in front of early leaves and 9 late leaves
+   moved. The SRAM advance came out at 1.057 ns (slow) and 0.482 ns (fast),
+   since the first delay cell above the flop tree left it at 0.847 ns, 3 ps
+   short of the flow's aim of 0.85, and the second added 0.19 ns.
+   On sign-off's extraction of R9's final database the check read 0.380 ns
+   (2.948 to 3.328 ns), against 0.433 ns in R8: better, but over 0.30.
+   The clock pin ECO that followed put a ``buf_8`` in front of
+   ``align_left``, which had 308 ps of slew 1,276 um from its leaf buffer;
+   that flop then became the latest, and the check read 0.403 ns (2.949 to
+   3.352 ns). The row stays on the pending list.
