@@ -8,7 +8,7 @@ Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, bu
 
 Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing.
 
-Run R9 built release 1.0 in a clean clone, from the RTL with the CIR stream's port register (9559664) through the GDS, three ECO rounds, a clock pin ECO and the views, and then ran the whole sign-off at the release bars (run record R9). The clone was brought forward during the run only before the stages that the new commits touched, and no commit after the release run changes a file that the flow or sign-off reads.
+Run R9 built release 1.0 in a clean clone, from the RTL with the CIR stream's port register (9559664) through the GDS, three ECO rounds, a clock pin ECO and the views, and then ran the whole sign-off at the release bars (run record R9). The clone was brought forward during the run only before the stages that the new commits touched. It was not one `make signoff` from a clean checkout: R9 took three attempts, and the clock pin ECO and the views' last fix were added while it ran. After the release run, only documents, pictures and the reason text of the project's own skew row in `signoff/pending` changed.
 
 ## Targets and results
 
