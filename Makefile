@@ -135,9 +135,9 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 # Stages after placement and other targets
-# The views and sign-off follow the clock pin ECO after the third ECO round;
-# SIGNOFF_ECO=eco3 or eco2 stops earlier.
-SIGNOFF_ECO ?= clock_eco
+# The views and sign-off follow the third ECO round, which follows the clock
+# ECO; SIGNOFF_ECO=eco2 or eco stops earlier.
+SIGNOFF_ECO ?= eco3
 include $(wildcard flow/*.mk)
 
 # From a clean checkout to the GDS with its ECO and the views, then the whole

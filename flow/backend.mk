@@ -59,16 +59,33 @@ $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(@D)/$(TOP).def -rd lefs=$(@D)/$(TOP).lefs -rd out=$@,stream)
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$@ -rd image=$(@D)/$(TOP).png,picture)
 
-# ECO on the routed database, written over the final database and GDS
+# Clock ECO on the routed database, ahead of the timing ECO rounds: the spread
+# of the flip-flops' clock arrivals and register clock pins with slow edges,
+# both read on sign-off's extraction. The ECOs write over the final database
+# and GDS, so each stamp takes the stage stamp before it in their place, and no
+# ECO runs again on its own result.
+CLOCK_ECO := $(BUILD)/clock_eco
+clock_eco: $(CLOCK_ECO)/done
+
+$(CLOCK_ECO)/inputs.sha256: $(FINAL)/inputs.sha256 $(CONSTRAINTS) flow/clock_eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
+	$(stamp)
+
+$(CLOCK_ECO)/done: $(CLOCK_ECO)/inputs.sha256 | $(FINAL)/$(TOP).gds
+	@rm -rf $(@D)/signoff $(@D)/reports
+	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
+	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/clock_eco.tcl,eco)
+	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
+	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
+	@touch $@
+
+# First ECO round on the routed database, on a nominal extraction
 ECO := $(BUILD)/eco
 eco: $(ECO)/done
 
-# The ECO writes over the final database and GDS, so its stamp takes the final
-# stage's stamp in their place, and the ECO does not run again on its own result.
-$(ECO)/inputs.sha256: $(FINAL)/inputs.sha256 $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
+$(ECO)/inputs.sha256: $(CLOCK_ECO)/inputs.sha256 $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
-$(ECO)/done: $(ECO)/inputs.sha256 | $(FINAL)/$(TOP).gds
+$(ECO)/done: $(ECO)/inputs.sha256 | $(CLOCK_ECO)/done
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=extract SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,extract)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
@@ -90,19 +107,6 @@ $(ECO2)/done $(ECO3)/done:
 	@rm -rf $(@D); mkdir -p $(@D)
 	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
-	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
-	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
-	@touch $@
-
-# Register clock pins with slow edges on sign-off's extraction of the last
-# round, each given a buffer beside it; R9's tree left one far from its leaf.
-CLOCK_ECO := $(BUILD)/clock_eco
-clock_eco: $(CLOCK_ECO)/done
-
-$(CLOCK_ECO)/done: $(ECO3)/done flow/clock_eco.tcl
-	@rm -rf $(@D); mkdir -p $(@D)
-	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
-	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/clock_eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
