@@ -84,7 +84,9 @@ proc pin_arrival {iterm} {
   return [expr {[dict get $arrivals clk slow] * 1e9}]
 }
 
-# Clock nets of the trees, with their drivers' slow arrivals
+# Clock nets of the trees, with their drivers' slow arrivals. Arrivals at
+# single pins are empty until timing has been updated once.
+sta::find_timing -full_update
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match sram_clock* [$net getName]]} continue
@@ -96,6 +98,9 @@ foreach net [$block getNets] {
   if {$arrival eq ""} continue
   lassign [[$driver getInst] getLocation] x y
   lappend clock_nets [list $net $x $y $arrival [branch_gate [lindex $loads 0]] [llength $loads]]
+}
+if {![llength $clock_nets]} {
+  error "no clock net with a slow arrival at its driver"
 }
 
 # Slow clock pins
