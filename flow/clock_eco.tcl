@@ -197,6 +197,12 @@ foreach iterm $slow_pins {
     set index [lsearch -exact -index 0 $clock_nets $best]
     lset clock_nets $index 5 [expr {[lindex $clock_nets $index 5] + 1}]
     incr moved
+    # Near its new driver, the pin arrives about when that driver does: in R9
+    # align_left came 0.1 ns before the window there, so it joins the early
+    # flops when its driver lies below the window.
+    if {[lindex $clock_nets $index 3] < $low && $best_distance <= $clock_pin_reach * $dbu} {
+      dict lappend early $best $iterm
+    }
   }
   set driver [driver_of [$iterm getNet]]
   lassign [[$driver getInst] getLocation] driver_x driver_y
