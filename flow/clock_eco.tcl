@@ -219,6 +219,23 @@ foreach iterm $slow_pins {
   }
 }
 
+# A net that a slow pin left drives a shorter wire, so its other flops come
+# earlier: in R9's trial, align_left's old leaf brought its four flops from
+# inside the window to 0.05 ns before it. Those below the window's middle join
+# the early flops; one buffer keeps them inside the window whether or not
+# they move.
+set times {}
+foreach row $arrivals {
+  dict set times [lindex $row 1] [lindex $row 0]
+}
+foreach net $left {
+  foreach iterm [$net getITerms] {
+    if {![dict exists $times $iterm] || [dict get $times $iterm] >= ($low + $high) / 2} continue
+    if {[dict exists $early $net] && $iterm in [dict get $early $net]} continue
+    dict lappend early $net $iterm
+  }
+}
+
 # Early flops
 set buffers 0
 dict for {net loads} $early {
