@@ -238,10 +238,14 @@ Each is kept here with the case that shows it.
        clock wire estimate has four times the resistance of the layers the
        long clock nets take. The tree stage now estimates clock wires with
        Metal4's RC, which brought R9 to 0.380 ns on the extraction, and
-       0.403 ns after the clock pin ECO buffered its latest leaf. Open: the
-       row stays on the pending list
+       0.403 ns after the clock pin ECO buffered its latest leaf. A clock ECO
+       on sign-off's extraction of the routed database, ahead of the timing
+       ECO rounds, now buffers the flops that lie below a 0.26 ns window hung
+       from the latest, and moves a slow clock pin to the nearest leaf of its
+       own gate, which brought R10 to 0.279 ns
      - run record of the skew attempts; ``scripts/check_targets.tcl`` on the
-       final database with sign-off's extraction (R8 0.433 ns, R9 0.403 ns)
+       final database with sign-off's extraction (R8 0.433 ns, R9 0.403 ns,
+       R10 0.279 ns)
    * - RV-6
      - The thinnest setup path at sign-off ran from ``cir_tready`` into the
        enable of the accumulator prefetch's clock gate (+0.092 ns in R6). The

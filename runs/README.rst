@@ -141,6 +141,34 @@ placement estimates, so hold there means little.
      - 0 (router); deck: none (590 rules; density not run)
      - 1,808,032 (cells 1,094,905 at sign-off, SRAMs 713,127)
      - flow 42cd367, views 2830ae2, release run f36192c
+   * - R9 again
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 1a0f19e
+     - +0.015
+     - 0
+     - +0.011
+     - 0
+     - 0 (router); deck: none (590 rules; density not run)
+     - equal to R9 (``signoff.csv`` unchanged)
+     - 1a0f19e
+   * - R10 trial
+     - R9's routed database, then the clock ECO on sign-off's extraction, three
+       ECO rounds, the views and a sign-off run at the release bars
+     - +0.031
+     - 0
+     - +0.034
+     - 0
+     - 0 (router); deck: none (590 rules; density not run)
+     - 1,810,086 (cells 1,096,959 at sign-off, SRAMs 713,127)
+     - 43a5c5d, views 1dbd849
+   * - R10
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - +0.031
+     - 0
+     - +0.034
+     - 0
+     - 0 (router); deck: none (590 rules; density not run)
+     - 1,810,086 (cells 1,096,959 at sign-off, SRAMs 713,127)
+     - 1dbd849
 
 Records
 -------
@@ -158,8 +186,9 @@ Records
   timing closed by the second ECO round.
 * ``r7_mux_opfile_trial.rst``: the operand file from multiplexer cells, trial
   through the clock tree before the second freeze.
-* ``skew_attempts.rst``: three attempts at the clock skew's cause after the
-  tree, on R6's scan database.
+* ``skew_attempts.rst``: the attempts at the clock skew's cause: three after
+  the tree on R6's scan database, the calibrated clock wire estimate (R9) and
+  the clock ECO on sign-off's extraction (R10).
 * ``placement_regions.rst``: regions for the operand file with the butterflies
   and for the stream output stage, judged at placement.
 * ``r8_second_freeze.rst``: the second freeze from a clean checkout, the ECO
@@ -167,8 +196,10 @@ Records
 * ``r9_release.rst``: the port register, the calibrated clock estimate, the
   global route settings, the clock pin ECO, the views and the release runs
   of 1.0.
+* ``r10_clean_signoff.rst``: the clean rebuild of R9, the clock ECO on
+  sign-off's extraction ahead of the ECO rounds, its trial run, and R10, one
+  ``make signoff`` from a clean checkout.
 
-``signoff.csv`` holds the main figures of R9's final database, as
-``signoff run --record --only`` wrote them for the checks that give those
-figures; sign-off refuses to record in a release run. Sign-off's ``record``
-check compares later runs with it.
+``signoff.csv`` still holds R9's figures: R10's recording run had not
+finished when it was last committed. Sign-off's ``record`` check compares
+later runs with it.

@@ -191,3 +191,73 @@ wires, the same database read 0.397 ns, close to the extraction.
    ``align_left``, which had 308 ps of slew 1,276 um from its leaf buffer;
    that flop then became the latest, and the check read 0.403 ns (2.949 to
    3.352 ns). The row stays on the pending list.
+
+Attempt 5: a clock ECO on sign-off's extraction (R10)
+-----------------------------------------------------
+
+Every estimate before routing missed the routed tree by tens of ps, so the
+fifth attempt balances the routed tree itself, on sign-off's extraction, in
+the clock ECO stage, which now runs after the final stage and ahead of the
+three timing ECO rounds, so that they repair what the moved clock edges do
+to setup and hold (``flow/clock_eco.tcl``). The trials ran on R9's databases:
+a and b on its final database, c to e from its routed database through the
+new stage (placement, the tree and routing of a clean build are the same to
+the byte, as the clean rebuild of R9 showed), each judged by our targets
+check on sign-off's extraction after the first timing ECO round.
+
+R9's arrivals on the extraction (our targets check, derated) lay between
+2.949 and 3.352 ns around a mean of 3.146 ns. The early end was a few flops
+hung straight on branch nets of the free tree and the leaves of some gated
+branches (the accumulator's delay line, a sequencer gate, operand-file entry
+1 of half 1). The late end was the free tree's west branch under
+``clkbuf_3_3_2_clk_regs``, which the tree had placed 250 um north of its
+driver and 120 to 210 um above its loads; its leaves over butterfly0 and the stream
+output ran up to 3.328 ns. Beyond them lay ``align_left`` behind the clock pin
+ECO's buffer.
+
+.. list-table:: Trials on R9, targets check on sign-off's extraction
+   :header-rows: 1
+
+   * - Trial
+     - Edits
+     - Spread at slow
+   * - a: late leaves moved to an earlier net, early ones buffered, on
+       R9's final database
+     - 8 leaf buffers moved, 7 early groups buffered
+     - 0.387 ns: the moved leaves loaded their new nets, whose other leaves
+       then came 0.08 ns later (3.023 to 3.410 ns)
+   * - b: early flops only, below a window of 0.26 ns hung from the latest
+       flop, on R9's final database
+     - 80 early groups buffered (343 flops)
+     - 0.325 ns, 3.045 to 3.370 ns; without ``align_left`` (still behind its
+       buffer) 0.277 ns
+   * - c: the stage from R9's route, ``align_left`` moved to the nearest leaf
+       of its clock gate at its level
+     - 1 pin moved 338 um from its new driver, 87 early groups buffered
+     - 0.351 ns: the new leaf drove only a dummy load, so ``align_left``
+       came first (2.973 ns)
+   * - d: as c, the moved pin buffered too when its new driver lies below
+       the window
+     - 1 pin moved, 87 groups buffered
+     - 0.323 ns: the leaf that ``align_left`` left now drove a short wire,
+       and its four flops came first (3.002 ns); every other flop lay within
+       0.280 ns
+   * - e: as d, and the flops left on such a net buffered when they lie
+       below the window's middle
+     - 1 pin moved, 88 groups buffered (388 flops)
+     - 0.281 ns after the first ECO round, 3.044 to 3.325 ns; 0.279 ns on the
+       final database after the third round (3.044 to 3.323 ns)
+
+A buffer in front of a group delays it by 0.10 to 0.14 ns at slow. The
+window is 0.26 ns on the stage's own arrivals, which are not derated, so
+about 0.27 ns on the check's.
+
+Trial e went into the flow (1e6c29a to 43a5c5d). On the final database the
+stage's buffers and moved pin stand as above, the SRAM clocks run at least
+1.20 ns ahead of the mean flip-flop at slow in our check, and the three ECO
+rounds that follow closed setup at +0.031 ns and hold at +0.034 ns on
+sign-off's extraction (our own STA session), against +0.015 ns and
++0.011 ns in R9. R10 is the clean run of this flow (run record R10). The
+late end is still the west branch under ``clkbuf_3_3_2_clk_regs``; moving
+that buffer back between its driver and loads is the next step if the
+window must shrink.
