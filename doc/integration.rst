@@ -18,7 +18,8 @@ sign-off's extraction of it.
 File                                              Contents
 ================================================  ==============================================
 ``katabatic_cir.gds``                             layout, the kit's cell and SRAM layouts merged in
-``katabatic_cir.lef``                             abstract: outline, pins, obstructions
+``katabatic_cir.lef``                             abstract: outline, pins, obstructions, the
+                                                  pins' antenna areas
 ``katabatic_cir.v``, ``katabatic_cir_power.v``    netlist without fillers, netlist with supplies
 ``katabatic_cir_slow.lib``, ``_typ``, ``_fast``   timing models at 1.08 V, 1.20 V and 1.32 V
 ``katabatic_cir_slow.spef``, ``_typ``, ``_fast``  sign-off's extraction at each corner
@@ -29,6 +30,16 @@ File                                              Contents
 
 The LEF and the three Liberty models are also committed under ``views/``, and
 sign-off holds them to the ones that its run has just built.
+
+OpenROAD's abstract carries no antenna values, so ``flow/views.tcl`` adds them
+to each signal pin, on the pin's layer: ``ANTENNAGATEAREA`` (oxide model 1) is
+the sum of the gate areas that the pin's net reaches inside the block, and
+``ANTENNADIFFAREA`` the sum of the drivers' and diodes' diffusion areas, both
+read from the cells' LEF. All 155 input pins have a gate area (0.109 to
+2.902 um\ :sup:`2`); the 85 output pins and the 30 input pins with an antenna diode
+have a diffusion area. No partial metal area is given: the block's own antenna
+check covers the wires inside it, and the top's check counts only its own metal
+above the pin. The top's antenna check has not been run on these values.
 
 Placing two copies
 ------------------

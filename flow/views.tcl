@@ -174,9 +174,94 @@ if {$step eq "timing"} {
   if {[lsort $dropped] ne [lsort $open_layers]} {
     error "abstract LEF: obstructions on $open_layers expected, found on $dropped"
   }
+
+  # Antenna values of the signal pins. OpenROAD's abstract gives none, so the
+  # top's antenna check would see no gate behind an input pin and no diffusion
+  # behind an output pin. Each pin gets the gate area and the diffusion area of
+  # the cells that its net reaches inside the block, read from the cells' and
+  # the SRAMs' LEF, on the pin's layer. The metal inside the block is not given
+  # as a partial area: the block's own antenna check covers it.
+  proc area_of {areas key} {
+    if {[dict exists $areas $key]} {
+      return [dict get $areas $key]
+    }
+    return 0.0
+  }
+  set gate_area {}
+  set diff_area {}
+  foreach lef [lef_files] {
+    set file [open $lef]
+    set macro ""
+    set pin ""
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {$macro ne "" && [regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+        dict set gate_area $macro/$pin [expr {[area_of $gate_area $macro/$pin] + $area}]
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNADIFFAREA\s+(\S+)} $line -> area]} {
+        dict set diff_area $macro/$pin [expr {[area_of $diff_area $macro/$pin] + $area}]
+      }
+    }
+    close $file
+  }
+  set pin_antenna {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      set gate [expr {$gate + [area_of $gate_area $key]}]
+      set diff [expr {$diff + [area_of $diff_area $key]}]
+    }
+    set direction [$bterm getIoType]
+    if {$direction eq "INPUT" && $gate == 0.0} {
+      error "abstract LEF: input pin [$bterm getName] reaches no gate with an antenna area"
+    }
+    if {$direction eq "OUTPUT" && $diff == 0.0} {
+      error "abstract LEF: output pin [$bterm getName] reaches no diffusion with an antenna area"
+    }
+    dict set pin_antenna [$bterm getName] [list $gate $diff]
+  }
+  set annotated {}
+  set pin ""
+  set pins 0
+  foreach line $kept {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set values {}
+    } elseif {[dict exists $pin_antenna $pin] && [regexp {^\s*USE\s+SIGNAL\s*;} $line]} {
+      lassign [dict get $pin_antenna $pin] gate diff
+      foreach {area text} [list $diff "    ANTENNADIFFAREA %.4f LAYER %s ;" $gate "    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA %.4f LAYER %s ;"] {
+        if {$area > 0.0} {
+          lappend values $text $area
+        }
+      }
+    } elseif {[info exists values] && [llength $values] && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      # The values precede the pin's PORT; the layer is that of the port.
+      set port [lindex $annotated end]
+      if {![regexp {^\s*PORT\s*$} $port]} {
+        error "abstract LEF: pin $pin has '$port' before its first layer, not PORT"
+      }
+      set annotated [lrange $annotated 0 end-1]
+      foreach {text area} $values {
+        lappend annotated [format $text $area $layer]
+      }
+      lappend annotated $port
+      set values {}
+      incr pins
+    }
+    lappend annotated $line
+  }
+  if {$pins != [dict size $pin_antenna]} {
+    error "abstract LEF: antenna values for $pins pins, [dict size $pin_antenna] signal pins"
+  }
+  puts "antenna values on $pins signal pins"
+
   set file [open $out/$design.lef w]
   puts $file "# $generated"
-  puts -nonewline $file [join $kept \n]
+  puts -nonewline $file [join $annotated \n]
   close $file
 
   # Netlists
