@@ -169,6 +169,16 @@ placement estimates, so hold there means little.
      - 0 (router); deck: none (590 rules; density not run)
      - 1,810,086 (cells 1,096,959 at sign-off, SRAMs 713,127)
      - 1dbd849
+   * - R11
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, antenna
+       areas on the abstract; 28 sign-off checks passed, verdict not seen
+     - +0.031
+     - 0
+     - +0.034
+     - 0
+     - 0 (router); deck: none (590 rules; density not run)
+     - 1,810,086 (cells 1,096,959 at sign-off, SRAMs 713,127)
+     - b81c83e
 
 Records
 -------
@@ -200,6 +210,9 @@ Records
   sign-off's extraction ahead of the ECO rounds, its trial run, and R10, one
   ``make signoff`` from a clean checkout.
 
-``signoff.csv`` still holds R9's figures: R10's recording run had not
-finished when it was last committed. Sign-off's ``record`` check compares
-later runs with it.
+* ``r11_clean_signoff.rst``: R11, one ``make signoff`` from a clean checkout
+  with the antenna areas on the abstract, on a new machine.
+
+``signoff.csv`` still holds R9's figures: neither R10's nor R11's recording
+run had finished when it was last committed. Sign-off's ``record`` check
+compares later runs with it.

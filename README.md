@@ -1,45 +1,45 @@
 # Katabatic-CIR
 
-**Not yet signed off.** Run R10, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 1dbd849, had passed 29 of sign-off's checks when this was committed, with only the DRC's extra rule parts still running; its verdict, our own checks after it and the figures it writes to `runs/signoff.csv` are not in this commit. A trial run on the same final database (byte for byte) passed every sign-off check at the release bars but `record`, which compared with R9's figures, and every one of our own checks, the clock skew included (0.279 ns at slow against our 0.30 ns). `signoff/pending` is empty. No release has been cut from R10: release 1.0 (tag `v1.0`, run R9) is still the last, and it was not fully signed off (clock skew 0.403 ns).
+**Not yet signed off.** Run R11, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of b81c83e on an empty build folder, had passed 28 of sign-off's checks when this was committed, with the DRC's extra rule parts still running; its verdict, our own checks after it and the figures it writes to `runs/signoff.csv` are not in this commit, which still holds R9's. Our own Tcl checks, run by hand on R11's final database and sign-off's extraction of it, passed, the clock skew included (0.279 ns at slow against our 0.30 ns). `signoff/pending` is empty. Release 1.0 (tag `v1.0`, run R9) is still the last, and it was not fully signed off (clock skew 0.403 ns).
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
-![Routed layout, run R10](runs/r10_routed.png)
+![Routed layout, run R11](runs/r11_routed.png)
 
 Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing.
 
-Run R10 (run record R10) is that definition carried out: a clean clone of 1dbd849, an empty build folder, 8 threads, and one `make signoff SIGNOFF_FLAGS=--record`, which built everything from the RTL through the GDS, the clock ECO, three ECO rounds and the views, and runs the whole sign-off. Release 1.0 (tag `v1.0`, run R9) was assembled in one clone over three attempts, and missed our clock skew target (0.403 ns); a clean rebuild of its commit repeated R9 to the byte, skew miss included. The clock ECO that closes the skew runs on sign-off's extraction of the routed database, ahead of the timing ECO rounds (skew record, attempt 5). The commits after 1dbd849 change only documents and pictures; `runs/signoff.csv` still holds R9's figures.
+Run R11 (run record R11) is that definition carried out: a clean clone of b81c83e, an empty build folder, 8 threads, and one `make signoff SIGNOFF_FLAGS=--record`, which built everything from the RTL through the GDS, the clock ECO, three ECO rounds and the views, and runs the whole sign-off and our own checks. It repeated R10 (the same flow at 1dbd849, whose verdict was never seen) stage by stage: the same ECO round figures, the same final timing, and Liberty models equal to the byte; its abstract LEF adds the pins' antenna areas, and equals the committed one. Release 1.0 (tag `v1.0`, run R9) was assembled in one clone over three attempts, and missed our clock skew target (0.403 ns). The clock ECO that closes the skew runs on sign-off's extraction of the routed database, ahead of the timing ECO rounds (skew record, attempt 5).
 
 ## Targets and results
 
-Every figure comes from run R10 (run record R10), one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 1dbd849, unless the row names another run.
+Every figure comes from run R11 (run record R11), one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of b81c83e, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | 29 checks passed, DRC still running when this was committed (verdict not seen) | R10 sign-off |
-| Sign-off at the release bars | SIGNOFF PASS | every check passed but `record`, which compared with R9's figures (5,706 excepted endpoints against 5,708) | R10 trial, same database |
-| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | R10 bench `workload` |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.031 ns on sign-off's extraction (butterfly0 peak tracking), after the clock ECO and three ECO rounds | R10 sign-off |
-| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.034 ns at fast (the loader's `beat_data[28]` into a sequencer scan input) | R10 sign-off |
-| Clock skew at the flip-flops (our own) | at most 0.30 ns at slow | met, 0.279 ns on sign-off's extraction, 3.044 to 3.323 ns (sign-off's own figure 0.266 ns, not a bar); R9 0.403 ns | R10, `scripts/check_targets.tcl` |
-| Clock slew | at most 150 ps at typical | 121 ps (`delay[6]`, behind a clock ECO buffer) | R10 sign-off |
-| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.20 ns at slow in our check (derated) and 0.52 ns at fast, on sign-off's extraction | R10 |
-| Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.228 ns at slow beyond the 3.6 ns budget (R9 +0.330 ns); port register skew 0.166 ns against 0.5 | R10 |
-| Outline | 4:1 at 53% starting utilization, goal at most 3,207,100 um2 | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2) at 53.00% | R10 |
-| Size | about 43,000 cells (locked ceiling 64,000) | 43,119 logic cells, 53,094 with the mapping's buffers, 7,503 flip-flops | R10 sign-off |
-| Operand file | library scan flip-flops and multiplexers, beside the butterflies | 6,025 cells, 183,792 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.145 ns at slow, +5.225 ns at fast, hold +0.309 ns at fast, on sign-off's extraction; centroid 226 um from butterfly0 | R10 |
-| Power | reported, workload run at typical | 99.6 mW | R10 sign-off |
-| Static IR drop | 3% per rail | 0.243% (2.92 mV) on VSS, 0.233% on VDD | R10 sign-off |
-| DRC, LVS | clean | clean: 590 rules of the kit's decks without a marker (density rules not run, no fill drawn), LVS without a fault | R10 sign-off |
-| Scan | full scan, eight chains | 7,503 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 472 on ring_clk), shift simulation passes | R10 |
-| Function | bench on RTL and netlists, bit-exact with the model | bench 16 of 16 items, gate-level 24 of 24 on the synthesized and final netlists, equivalence and the RTL check pass | R10 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | R10 sign-off |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R10 sign-off |
-| Hand-off views | models agree with the flat block | within +0.003 ns of the flat block's port slacks at every corner (tolerance 10 ps); committed LEF and models equal the run's | R10 |
+| Sign-off | SIGNOFF PASS | 28 checks passed, the DRC's extra rule parts still running when this was committed (verdict not seen) | R11 sign-off |
+| Sign-off at the release bars | SIGNOFF PASS | not run on R11; R10's trial on the same final timing passed every check but `record`, which compared with R9's figures | R10 trial |
+| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | R11 bench `workload` |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.031 ns on sign-off's extraction (butterfly0 peak tracking), after the clock ECO and three ECO rounds | R11 sign-off |
+| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.034 ns at fast (the loader's `beat_data[28]` into a sequencer scan input) | R11 sign-off |
+| Clock skew at the flip-flops (our own) | at most 0.30 ns at slow | met, 0.279 ns on sign-off's extraction, 3.044 to 3.323 ns (sign-off's own figure 0.266 ns, not a bar); R9 0.403 ns | R11, `scripts/check_targets.tcl` |
+| Clock slew | at most 150 ps at typical | 121 ps (`delay[6]`, behind a clock ECO buffer) | R11 sign-off |
+| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.20 ns at slow in our check (derated) and 0.52 ns at fast, on sign-off's extraction | R11 |
+| Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.228 ns at slow beyond the 3.6 ns budget (R9 +0.330 ns); port register skew 0.166 ns against 0.5 | R11 |
+| Outline | 4:1 at 53% starting utilization, goal at most 3,207,100 um2 | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2) at 53.00% | R11 |
+| Size | about 43,000 cells (locked ceiling 64,000) | 43,119 logic cells, 53,094 with the mapping's buffers, 7,503 flip-flops | R11 sign-off |
+| Operand file | library scan flip-flops and multiplexers, beside the butterflies | 6,025 cells, 183,792 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.145 ns at slow, +5.225 ns at fast, hold +0.309 ns at fast, on sign-off's extraction; centroid 226 um from butterfly0 | R11 |
+| Power | reported, workload run at typical | 99.6 mW | R11 sign-off |
+| Static IR drop | 3% per rail | 0.243% (2.92 mV) on VSS, 0.233% on VDD | R11 sign-off |
+| DRC, LVS | clean | clean: 590 rules of the kit's decks without a marker (density rules not run, no fill drawn), LVS without a fault | R11 sign-off |
+| Scan | full scan, eight chains | 7,503 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 472 on ring_clk), shift simulation passes | R11 |
+| Function | bench on RTL and netlists, bit-exact with the model | bench 16 of 16 items, gate-level 24 of 24 on the synthesized and final netlists, equivalence and the RTL check pass | R11 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | R11 sign-off |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R11 sign-off |
+| Hand-off views | models agree with the flat block | within +0.003 ns of the flat block's port slacks at every corner (tolerance 10 ps); committed LEF and models equal the run's | R11 |
 
 ## Closed and open
 
-Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Open: the verdict of R10's `make signoff` from a clean checkout.
+Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: antenna areas on the abstract's pins. Open: the verdict of R11's `make signoff` from a clean checkout.
 
 Open:
 
@@ -50,7 +50,7 @@ Open:
 
 ## Hand-off views
 
-`make views` writes the views for chip integration under `build/views/` from the final database and sign-off's extraction of it: the GDS, the abstract LEF, Liberty models at slow, typical and fast (each written in a session of its own, from constraints without drivers and loads), the netlist with and without supply ports, the SPEF of each corner, a stand-alone SDC for each mode (`func`, `shift`) and the scan chain order. `scripts/check_views.tcl` checks the ports, corners and constraints, and `scripts/compare_views.tcl` holds each Liberty model to the flat timing of the routed block at its corner, port by port, within 10 ps. The LEF and the three Liberty models are committed under `views/` (`make commit-views` copies a new build's), and sign-off compares them with the ones that its run has just built. `doc/integration.rst` has the integration notes for the chip top.
+`make views` writes the views for chip integration under `build/views/` from the final database and sign-off's extraction of it: the GDS, the abstract LEF, Liberty models at slow, typical and fast (each written in a session of its own, from constraints without drivers and loads), the netlist with and without supply ports, the SPEF of each corner, a stand-alone SDC for each mode (`func`, `shift`) and the scan chain order. `scripts/check_views.tcl` checks the ports, corners and constraints, and `scripts/compare_views.tcl` holds each Liberty model to the flat timing of the routed block at its corner, port by port, within 10 ps. The abstract LEF carries each signal pin's antenna gate and diffusion areas, summed from the cells that its net reaches inside the block; the top's antenna check has not been run on them. The LEF and the three Liberty models are committed under `views/` (`make commit-views` copies a new build's), and sign-off compares them with the ones that its run has just built. `doc/integration.rst` has the integration notes for the chip top.
 
 ## Using it
 
