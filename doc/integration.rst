@@ -7,8 +7,7 @@ interface document (Katabatic-CIR interface), and the floorplan in the
 specification (Katabatic-CIR specification, Floorplan). Every measured figure
 here was measured on the final database of run R10 (run record R10). Run
 R11, one ``make signoff`` from a clean checkout of a later commit whose only
-change to the build is the LEF's antenna areas (run record R11), repeated it so far
-(its sign-off verdict had not been seen when this was committed):
+change to the build is the LEF's antenna areas (run record R11), repeated it:
 the same ECO round figures and final timing, and Liberty models equal to the
 byte. The figures change with the next run. The release's sign-off status is
 in the README.

@@ -171,7 +171,7 @@ placement estimates, so hold there means little.
      - 1dbd849
    * - R11
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, antenna
-       areas on the abstract; 28 sign-off checks passed, verdict not seen
+       areas on the abstract
      - +0.031
      - 0
      - +0.034
@@ -213,6 +213,5 @@ Records
 * ``r11_clean_signoff.rst``: R11, one ``make signoff`` from a clean checkout
   with the antenna areas on the abstract, on a new machine.
 
-``signoff.csv`` still holds R9's figures: neither R10's nor R11's recording
-run had finished when it was last committed. Sign-off's ``record`` check
-compares later runs with it.
+``signoff.csv`` holds the figures that R11 recorded. Sign-off's ``record``
+check compares later runs with it.

@@ -37,7 +37,7 @@ Started at 13:25 with nothing beside it but one CI run of the same commit
    * - views
      - 886 s
    * - sign-off and our own checks
-     - not finished when this record was committed
+     - about 1 h 40 min (the DRC 5,718 s); the whole run 6 h 24 min
 
 The flow took 4 h 45 min to the views, against about 2 h 45 min on the machine of
 R10; the stages and their order are the same, and no stage's thread count
@@ -62,15 +62,16 @@ record and the committed files hold, not with R10's databases:
 Sign-off and our own checks
 ---------------------------
 
-When this record was committed, sign-off had passed 28 checks, with
-the DRC's extra rule parts still running, and had failed none. Its verdict, our own
-checks as ``make signoff`` runs them after it, and the figures that it writes
-to ``runs/signoff.csv`` were not seen, so R11 does not yet meet our definition
-of signed off. The five Tcl checks below were run by hand on R11's final
-database and sign-off's extraction while sign-off ran; the scan shift and the
-four-state reset simulation were not.
+Sign-off ended in SIGNOFF PASS: 30 checks passed, with frozen, levels and
+faults not applicable and ``record`` not applicable in a recording run, which
+wrote its 14 figures to ``runs/signoff.csv``. The figures equal R10's trial:
+setup +0.031 ns at slow and hold +0.034 ns at fast, 53,094 cells after
+synthesis, cell area 1,097,000 um2, wire length 4,902,300 um, 99.6 mW. The
+DRC passed with its main and extra rule parts (density not run), and LVS
+passed.
+``make signoff`` then ran our own checks, each of which passed, and exited 0.
 
-Our own checks, run by hand while sign-off ran:
+Our own checks, as ``make signoff`` ran them after sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +79,10 @@ Our own checks, run by hand while sign-off ran:
    * - Check
      - Result
    * - ``scripts/scan_shift.py``
-     - not run on R11 (passed in R10's trial)
+     - passed: 7,503 flip-flops in eight chains shifted, 4,052 cycles
    * - ``scripts/fourstate_reset.sh``
-     - not run on R11 (passed in R10's trial)
+     - passed: outputs known 2,097 ``clk`` and 299 ``ring_clk`` cycles
+       after reset
    * - ``scripts/opfile_report.tcl``
      - passed: 6,025 cells, 183,792 um2; read paths into the operand
        registers +2.145 ns at slow and +5.225 ns at fast, hold +0.309 ns at

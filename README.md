@@ -1,6 +1,6 @@
 # Katabatic-CIR
 
-**Not yet signed off.** Run R11, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of b81c83e on an empty build folder, had passed 28 of sign-off's checks when this was committed, with the DRC's extra rule parts still running; its verdict, our own checks after it and the figures it writes to `runs/signoff.csv` are not in this commit, which still holds R9's. Our own Tcl checks, run by hand on R11's final database and sign-off's extraction of it, passed, the clock skew included (0.279 ns at slow against our 0.30 ns). `signoff/pending` is empty. Release 1.0 (tag `v1.0`, run R9) is still the last, and it was not fully signed off (clock skew 0.403 ns).
+**Signed off (run R11).** Run R11, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of b81c83e on an empty build folder, ended in SIGNOFF PASS (30 checks passed) with every one of our own checks passing, the clock skew included (0.279 ns at slow against our 0.30 ns); `runs/signoff.csv` holds its figures. `signoff/pending` is empty. No release has been cut from R11: release 1.0 (tag `v1.0`, run R9) is still the last, and it was not fully signed off (clock skew 0.403 ns).
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
@@ -8,7 +8,7 @@ Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, bu
 
 Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing.
 
-Run R11 (run record R11) is that definition carried out: a clean clone of b81c83e, an empty build folder, 8 threads, and one `make signoff SIGNOFF_FLAGS=--record`, which built everything from the RTL through the GDS, the clock ECO, three ECO rounds and the views, and runs the whole sign-off and our own checks. It repeated R10 (the same flow at 1dbd849, whose verdict was never seen) stage by stage: the same ECO round figures, the same final timing, and Liberty models equal to the byte; its abstract LEF adds the pins' antenna areas, and equals the committed one. Release 1.0 (tag `v1.0`, run R9) was assembled in one clone over three attempts, and missed our clock skew target (0.403 ns). The clock ECO that closes the skew runs on sign-off's extraction of the routed database, ahead of the timing ECO rounds (skew record, attempt 5).
+Run R11 (run record R11) is that definition carried out: a clean clone of b81c83e, an empty build folder, 8 threads, and one `make signoff SIGNOFF_FLAGS=--record`, which built everything from the RTL through the GDS, the clock ECO, three ECO rounds and the views, and ran the whole sign-off and our own checks. It repeated R10 (the same flow at 1dbd849, whose verdict was never seen) stage by stage: the same ECO round figures, the same final timing, and Liberty models equal to the byte; its abstract LEF adds the pins' antenna areas, and equals the committed one. Release 1.0 (tag `v1.0`, run R9) was assembled in one clone over three attempts, and missed our clock skew target (0.403 ns). The clock ECO that closes the skew runs on sign-off's extraction of the routed database, ahead of the timing ECO rounds (skew record, attempt 5).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Every figure comes from run R11 (run record R11), one `make signoff SIGNOFF_FLAG
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | 28 checks passed, the DRC's extra rule parts still running when this was committed (verdict not seen) | R11 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels and faults not applicable; `record` not applicable in a recording run) | R11 sign-off |
 | Sign-off at the release bars | SIGNOFF PASS | not run on R11; R10's trial on the same final timing passed every check but `record`, which compared with R9's figures | R10 trial |
 | Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | R11 bench `workload` |
 | Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.031 ns on sign-off's extraction (butterfly0 peak tracking), after the clock ECO and three ECO rounds | R11 sign-off |
@@ -39,7 +39,7 @@ Every figure comes from run R11 (run record R11), one `make signoff SIGNOFF_FLAG
 
 ## Closed and open
 
-Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: antenna areas on the abstract's pins. Open: the verdict of R11's `make signoff` from a clean checkout.
+Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: one `make signoff` from a clean checkout ending in SIGNOFF PASS with every own check passing, and antenna areas on the abstract's pins.
 
 Open:
 
