@@ -80,9 +80,6 @@ share_ties $tie_high
 share_ties $tie_low
 
 # Outline
-# The core holds the cells as they stand now and the macros at the starting
-# utilization. The die, which is the block's outline, is the 4:1 rectangle, so
-# the core is a little wider than 4:1 by the margins.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -99,24 +96,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_row getWidth]) / $dbu}]
 set row_height [expr {double([$site_row getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The margin holds the power ring on Metal5 and TopMetal1 and leaves the pins'
-# stubs clear of it. It is rounded to whole sites and rows, so that the core
-# keeps its computed size.
-set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
-set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
-
-# Core height from (w + 2 mx) = aspect (h + 2 my) with w h = core area
-set excess [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
-set exact_height [expr {(sqrt($excess * $excess + 4 * $aspect * $core_area) - $excess) / (2 * $aspect)}]
-set core_height [expr {$row_height * round($exact_height / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+foreach {length step} [list $core_margin_x $site_width $core_width $site_width $core_margin_y $row_height $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "outline: $length um is not a whole number of $step um sites or rows"
+  }
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 # The starting cell area travels with the database for the floorplan check.
 odb::dbDoubleProperty_create $block starting_cell_area $cell_area
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -56,9 +56,12 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
 # Floorplan
-set utilization 0.53
-set aspect 4.0
-set core_margin 20.0
+# The outline was frozen with the RTL at 53% starting utilization, and the
+# core margins hold the power ring. All four are whole sites and rows.
+set die_width 3577.92
+set die_height 895.86
+set core_margin_x 20.16
+set core_margin_y 22.68
 # The halo keeps cells out of the strip of wiring in front of each SRAM's pin
 # row, and the gap keeps the shapes on neighbouring SRAM edges apart.
 set macro_halo 12.0

@@ -104,7 +104,7 @@ module kc_loader (
   assign early_last = keep && beat_last && !at_end;
   assign missing_last = keep && !beat_last && at_end;
   assign closes_discard = beat_valid && !beat_first && in_packet && discarding && beat_last;
-  assign event_now = (beat_valid && beat_first) || complete || early_last || closes_discard;
+  assign event_now = (beat_valid && beat_first) || complete || early_last || missing_last || closes_discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,7 +130,7 @@ module kc_loader (
     end else begin
       packet_start <= beat_valid && beat_first;
       symbol_done <= complete;
-      symbol_dropped <= early_last || closes_discard;
+      symbol_dropped <= early_last || missing_last;
       ev_symbol_dropped <= early_last || missing_last;
       ev_stray_beat <= stray;
       event_held <= event_now;

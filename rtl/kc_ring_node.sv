@@ -214,8 +214,27 @@ module kc_ring_node (
   assign reg_code = {register_byte[63][5:0], register_byte[62:32]};
 
   // status snapshot from clk
+  // A capture waits in the stage for three cycles before reads see it. The
+  // compute reset clears the clk side's registers asynchronously, so a capture
+  // near it can be torn, and we drop any capture whose wait sees the reset.
+  // The snapshot also stays put while a read frame that we own passes, so that
+  // every byte of one frame comes from one snapshot.
   logic        status_capture;
-  logic        status_clk;
+  logic        stage_clk;
+  logic        stage_full;
+  logic [1:0]  stage_age;
+  logic        snap_commit;
+  logic        snap_clk;
+  logic        need_config_void;
+  logic [5:0]  stage_events;
+  logic [15:0] stage_sat_count_fft;
+  logic [15:0] stage_sat_count_cir;
+  logic [7:0]  stage_drop_count;
+  logic [5:0]  stage_last_exponent;
+  logic [7:0]  stage_packet_count;
+  logic        stage_config_pending;
+  logic        stage_engine_active;
+  logic        stage_need_config;
   logic [5:0]  snap_events;
   logic [15:0] snap_sat_count_fft;
   logic [15:0] snap_sat_count_cir;
@@ -227,15 +246,61 @@ module kc_ring_node (
   logic        snap_need_config;
 
   assign status_capture = status_req_sync && compute_up && !status_ack;
+  assign snap_commit = stage_full && stage_age == 2'd2 && compute_up && !(in_frame && owned_read);
 
-  kc_clock_gate u_clock_gate_status (
+  kc_clock_gate u_clock_gate_stage (
     .clk(ring_clk),
     .enable(status_capture),
     .test_enable(scan_en),
-    .gated_clk(status_clk)
+    .gated_clk(stage_clk)
   );
 
-  always_ff @(posedge status_clk or negedge ring_rst_n) begin
+  always_ff @(posedge stage_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      stage_events <= '0;
+      stage_sat_count_fft <= '0;
+      stage_sat_count_cir <= '0;
+      stage_drop_count <= '0;
+      stage_last_exponent <= '0;
+      stage_packet_count <= '0;
+      stage_config_pending <= 1'b0;
+      stage_engine_active <= 1'b0;
+    end else begin
+      stage_events <= status_events;
+      stage_sat_count_fft <= status_sat_count_fft;
+      stage_sat_count_cir <= status_sat_count_cir;
+      stage_drop_count <= status_drop_count;
+      stage_last_exponent <= status_last_exponent;
+      stage_packet_count <= status_packet_count;
+      stage_config_pending <= status_config_pending;
+      stage_engine_active <= status_engine_active;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      stage_full <= 1'b0;
+      stage_age <= '0;
+    end else if (!compute_up) begin
+      stage_full <= 1'b0;
+    end else if (status_capture) begin
+      stage_full <= 1'b1;
+      stage_age <= '0;
+    end else if (snap_commit) begin
+      stage_full <= 1'b0;
+    end else if (stage_full && stage_age != 2'd2) begin
+      stage_age <= stage_age + 2'd1;
+    end
+  end
+
+  kc_clock_gate u_clock_gate_snap (
+    .clk(ring_clk),
+    .enable(snap_commit),
+    .test_enable(scan_en),
+    .gated_clk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       snap_events <= '0;
       snap_sat_count_fft <= '0;
@@ -246,14 +311,14 @@ module kc_ring_node (
       snap_config_pending <= 1'b0;
       snap_engine_active <= 1'b0;
     end else begin
-      snap_events <= status_events;
-      snap_sat_count_fft <= status_sat_count_fft;
-      snap_sat_count_cir <= status_sat_count_cir;
-      snap_drop_count <= status_drop_count;
-      snap_last_exponent <= status_last_exponent;
-      snap_packet_count <= status_packet_count;
-      snap_config_pending <= status_config_pending;
-      snap_engine_active <= status_engine_active;
+      snap_events <= stage_events;
+      snap_sat_count_fft <= stage_sat_count_fft;
+      snap_sat_count_cir <= stage_sat_count_cir;
+      snap_drop_count <= stage_drop_count;
+      snap_last_exponent <= stage_last_exponent;
+      snap_packet_count <= stage_packet_count;
+      snap_config_pending <= stage_config_pending;
+      snap_engine_active <= stage_engine_active;
     end
   end
 
@@ -292,16 +357,27 @@ module kc_ring_node (
   end
 
   // A snapshot taken before the clk side captured a commit can still land
-  // here after that commit, so we drop NEED_CONFIG when the commit completes.
-  // Any snapshot older than the capture arrives at least two cycles before
-  // BUSY falls, so the next one is fresh.
+  // here after that commit, so we drop NEED_CONFIG from the stage and the
+  // snapshot when the commit completes. Any snapshot older than the capture
+  // reaches the stage at least two cycles before BUSY falls, so the next one
+  // is fresh.
+  assign need_config_void = transfer_done && config_commit;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      stage_need_config <= 1'b0;
       snap_need_config <= 1'b0;
-    end else if (status_capture) begin
-      snap_need_config <= status_need_config;
-    end else if (transfer_done && config_commit) begin
-      snap_need_config <= 1'b0;
+    end else begin
+      if (status_capture) begin
+        stage_need_config <= status_need_config;
+      end else if (need_config_void) begin
+        stage_need_config <= 1'b0;
+      end
+      if (snap_commit) begin
+        snap_need_config <= stage_need_config && !need_config_void;
+      end else if (need_config_void) begin
+        snap_need_config <= 1'b0;
+      end
     end
   end
 

@@ -44,15 +44,21 @@ if {$property eq "NULL"} {
 }
 
 # Outline
+# The die and core are the outline delivered to chip integration, frozen with
+# the RTL, and must not move with the netlist.
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set aspect [expr {$die_width / $die_height}]
-verdict [expr {abs($aspect - 4.0) <= 0.01}] [format "die %.2f x %.2f um, aspect %.3f (4:1)" $die_width $die_height $aspect]
-set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
-  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
-verdict [expr {[tcl::mathfunc::min {*}$margins] >= 15.0 && [tcl::mathfunc::max {*}$margins] <= 30.0}] \
-  "core margins [lmap margin $margins {format %.2f $margin}] um (about 20)"
+set frozen_die [list [expr {round(3577.92 * $dbu)}] [expr {round(895.86 * $dbu)}]]
+verdict [expr {[$die xMin] == 0 && [$die yMin] == 0 && [list [$die dx] [$die dy]] eq $frozen_die}] \
+  [format "die %.2f x %.2f um at the origin (frozen 3577.92 x 895.86, aspect %.3f)" $die_width $die_height \
+  [expr {$die_width / $die_height}]]
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set frozen_margins [list [expr {round(20.16 * $dbu)}] [expr {round(22.68 * $dbu)}] \
+  [expr {round(20.16 * $dbu)}] [expr {round(22.68 * $dbu)}]]
+verdict [expr {$margins eq $frozen_margins}] \
+  "core margins west, south, east, north [lmap margin $margins {format %.2f [um $margin]}] um (frozen 20.16, 22.68)"
 
 # Macros: strips, orientation and halos
 # A macro belongs to the south strip when it touches the core's bottom edge and
@@ -135,49 +141,53 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "$intruders cells inside a macro or its halo"
 
-# Pin sides
-# Samples between bank1 and bank2 on the south edge, the CIR stream and irq
-# between cir0 and cir1 on the north edge, everything else on the west edge.
-proc channel {strip} {
-  return [list [[[lindex $strip 1] getBBox] xMax] [[[lindex $strip 2] getBBox] xMin]]
+# Pins
+# Centres in um, as the integration notes publish them: samples on the south
+# edge, the CIR stream and irq on the north edge, the rest in two groups on the
+# west edge.
+set pin_ranges {
+  {smp_* south Metal4 1699.68 1825.44}
+  {cir_* north Metal4 1777.44 1841.76}
+  {irq north Metal4 1777.44 1841.76}
+  {clk west Metal3 728.70 742.14}
+  {scan_in* west Metal3 728.70 742.14}
+  {scan_out* west Metal3 728.70 742.14}
+  {* west Metal3 438.90 457.38}
 }
-if {[llength $south] != 4 || [llength $north] != 4} {
-  verdict 0 "pin sides not checked: the strips are incomplete"
-} else {
-  set south_channel [channel $south]
-  set north_channel [channel $north]
-  set band [list [[[lindex $south 0] getBBox] yMax] [[[lindex $north 0] getBBox] yMin]]
-  set misplaced {}
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    incr count
-    set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
-    if {![llength $boxes]} {
-      lappend misplaced "$name (unplaced)"
-      continue
-    }
-    set box [lindex $boxes 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set layer [[$box getTechLayer] getRoutingLevel]
-    if {$layer > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
-      lappend misplaced "$name (on [[$box getTechLayer] getName])"
-    } elseif {[string match smp_* $name]} {
-      if {[$box yMin] != [$die yMin] || $x < [lindex $south_channel 0] || $x > [lindex $south_channel 1]} {
-        lappend misplaced $name
-      }
-    } elseif {[string match cir_* $name] || $name eq "irq"} {
-      if {[$box yMax] != [$die yMax] || $x < [lindex $north_channel 0] || $x > [lindex $north_channel 1]} {
-        lappend misplaced $name
-      }
-    } elseif {[$box xMin] != [$die xMin] || $y < [lindex $band 0] || $y > [lindex $band 1]} {
-      lappend misplaced $name
-    }
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr count
+  set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+  if {![llength $boxes]} {
+    lappend misplaced "$name (unplaced)"
+    continue
   }
-  verdict [expr {[llength $misplaced] == 0}] "pin sides of $count pins: [llength $misplaced] misplaced [lrange $misplaced 0 9]"
+  set box [lindex $boxes 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set layer [[$box getTechLayer] getName]
+  set found 0
+  foreach range $pin_ranges {
+    lassign $range pattern edge range_layer from to
+    if {![string match $pattern $name]} continue
+    set found 1
+    set position [expr {$edge in {south north} ? $x : $y}]
+    set on_edge [dict get [dict create south [expr {[$box yMin] == [$die yMin]}] \
+      north [expr {[$box yMax] == [$die yMax]}] west [expr {[$box xMin] == [$die xMin]}]] $edge]
+    if {!$on_edge || $layer ne $range_layer || $position < round($from * $dbu) || $position > round($to * $dbu)} {
+      lappend misplaced "$name ($edge $layer [format %.2f [um $position]])"
+    }
+    break
+  }
+  if {!$found} {
+    lappend misplaced "$name (no published range)"
+  }
 }
+verdict [expr {$count == 240 && [llength $misplaced] == 0}] \
+  "$count signal pins (240) in the published ranges: [llength $misplaced] outside [lrange $misplaced 0 9]"
 
 # Scan flops
 set flops [all_registers -edge_triggered -cells]

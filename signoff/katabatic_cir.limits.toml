@@ -96,7 +96,9 @@ load_ff = 20
 figure = "bench_block_cycles"
 max = 7400
 
-# outline at RTL freeze: the 4:1 die at 53% starting utilization, 3,579.84 um by 895.86 um
+# outline frozen at RTL freeze: the 4:1 die at 53% starting utilization, 3,577.92 um by 895.86 um,
+# the outline delivered to chip integration; the die keeps this size whatever the netlist
 [[goal]]
 figure = "die_area_um2"
-max = 3207100
+min = 3205300
+max = 3205330
