@@ -175,13 +175,14 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain,
 both active low. Each asserts asynchronously and is released through a
 two-flop synchronizer in each copy, so a release takes effect only while its
-clock runs. The design needs no order between them (Katabatic-CIR interface,
-Resets). After ``rst_n`` is released, the compute domain asks the ring node for
-a full configuration and keeps ``smp_ready`` low until it has applied it and run
-the code setup, so samples flow only once ``ring_clk`` runs and ``ring_rst_n``
-has been released. Two copies released together can leave reset a cycle apart,
-since each has its own synchronizers. In test mode the synchronizers pass the
-pins straight through.
+clock runs. The design needs no order between them, and ``rst_n`` must stay
+low for the minimum time that the interface document gives (Katabatic-CIR
+interface, Resets). After ``rst_n`` is released, the compute domain asks the
+ring node for a full configuration and keeps ``smp_ready`` low until it has
+applied it and run the code setup, so samples flow only once ``ring_clk`` runs
+and ``ring_rst_n`` has been released. Two copies released together can leave
+reset a cycle apart, since each has its own synchronizers. In test mode the
+synchronizers pass the pins straight through.
 
 Register ring
 -------------

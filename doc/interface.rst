@@ -134,9 +134,11 @@ The loader handles framing as follows.
    * - ``smp_last`` on an earlier beat
      - symbol dropped (``SYMBOL_DROPPED``); the next beat starts a new symbol
    * - the 127th beat without ``smp_last``
-     - symbol dropped; beats are discarded up to and including the next
-       ``smp_last``, and the beat after it starts a new symbol; a beat with
-       ``smp_first`` among them cuts the packet as below
+     - symbol dropped; if it is the packet's last symbol, the packet ends with
+       this beat and the beats after it are outside a packet; otherwise beats
+       are discarded up to and including the next ``smp_last``, the beat after
+       it starts a new symbol, and a beat with ``smp_first`` among them cuts
+       the packet as below
    * - ``smp_first`` on any beat of an incomplete packet
      - the packet is cut (``PACKET_CUT``), its CIR is discarded, and this beat
        starts beat 0 of the new packet's first symbol
@@ -200,18 +202,18 @@ A node takes a header only after an idle cycle. After ``ring_rst_n`` is
 released it neither parses nor forwards anything until it has seen
 ``ring_in_valid`` low for one cycle, so the tail of a frame that a reset cut is
 never forwarded and never parsed as a header, either by this node or by the
-next one. The reset is released through a two-flop synchronizer, so a frame
-that starts in the first or second ``ring_clk`` cycle after ``ring_rst_n``
-rises is dropped whole, and a frame is taken from the third cycle on if the
-cycle before it was idle.
+next one. Counting the first rising edge of ``ring_clk`` after ``ring_rst_n``
+rises as edge 1, a frame whose header arrives at edge 1, 2 or 3 is dropped
+whole, and from edge 4 on a header is taken if ``ring_in_valid`` was low at the
+edge before it.
 
 Register map
 ~~~~~~~~~~~~
 
 Every register is 8 bits. Multi-byte fields are little-endian (lowest address
 holds the least significant byte). Unlisted addresses read as zero and ignore
-writes. Fields marked cfg form the configuration, which takes effect through a
-commit.
+writes. Bits that a field does not use, and ``CTRL``, read as zero. Fields
+marked cfg form the configuration, which takes effect through a commit.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +236,9 @@ commit.
      - ro, w1c
      - bit 0 ``BUSY`` (a transfer is in flight), bit 1 ``WRITE_DROPPED``
        (sticky, write 1 to clear), bit 2 ``CONFIG_PENDING``, bit 3
-       ``ENGINE_ACTIVE``, bit 4 ``NEED_CONFIG``, bit 5 ``COMPUTE_RESET``
+       ``ENGINE_ACTIVE`` (a code setup runs, or a packet is in progress from
+       its first beat until its ``cir_tlast`` beat is accepted), bit 4
+       ``NEED_CONFIG``, bit 5 ``COMPUTE_RESET``
    * - 0x03
      - ``IRQ_STATUS``
      - ro, w1c
@@ -242,7 +246,7 @@ commit.
    * - 0x04
      - ``IRQ_ENABLE``
      - rw
-     - one enable per event
+     - one enable per event; reset 0
    * - 0x05
      - ``BLOCK_COUNT``
      - cfg
@@ -276,8 +280,7 @@ commit.
      - ``CODE``
      - cfg
      - element ``i`` (0 to 126) in bits ``2(i mod 4) + 1 : 2(i mod 4)`` of byte
-       ``0x20 + i/4``: 01 is +1, 11 is -1, 00 and 10 are 0; bits 7:6 of 0x3F
-       read as zero; reset all zero
+       ``0x20 + i/4``: 01 is +1, 11 is -1, 00 and 10 are 0; reset all zero
    * - 0x40 to 0x41
      - ``SAT_COUNT_FFT``
      - ro
@@ -326,20 +329,26 @@ Interrupt events, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
      - a beat is discarded outside a packet
    * - 5
      - ``CONFIG_APPLIED``
-     - a committed configuration has been applied and its code setup is done
+     - a committed configuration, or the full transfer after a compute reset,
+       has been applied and its code setup is done
 
 Read-only values other than ``BUSY``, ``WRITE_DROPPED`` and ``COMPUTE_RESET``
 come from the status snapshot that the compute domain refreshes, so they lag
-the engine by a few ring cycles.
+the engine by a few ring cycles. The snapshot is kept whole while a read frame
+that the node owns passes, so every read frame returns values that the counts
+had at one time.
 
 Commit and clear
 ~~~~~~~~~~~~~~~~
 
 A write of ``COMMIT`` starts a transfer of every cfg field and ``IRQ_ENABLE``,
-and sets ``BUSY``. A write of ones to ``IRQ_STATUS`` starts a transfer that
-carries the clear mask and ``IRQ_ENABLE``. ``BUSY`` clears when the compute
-domain has acknowledged. ``IRQ_ENABLE`` takes effect when its transfer is
-captured, and the cfg fields when the engine next starts a packet.
+and sets ``BUSY``. A write to ``IRQ_STATUS`` with a one in any of bits 5:0
+starts a transfer that carries the clear mask and ``IRQ_ENABLE``. ``BUSY``
+clears when the compute domain has acknowledged. A commit that arrives while a
+code setup reads the shadow, in the setup's first 260 ``clk`` cycles, is
+captured when that read ends, so ``BUSY`` lasts at most 44 ``ring_clk``
+cycles. ``IRQ_ENABLE`` takes effect when its transfer is captured, and the cfg
+fields when the engine next starts a packet.
 
 Where requests meet on one register or resource, the outcome is:
 
@@ -353,9 +362,10 @@ Where requests meet on one register or resource, the outcome is:
        while ``BUSY``
      - dropped, and ``WRITE_DROPPED`` is set; the transfer in flight is not
        changed
-   * - a commit during a packet
-     - captured at once into the shadow, and applied after the packet's CIR
-       has been streamed
+   * - a commit during a packet or a code setup
+     - captured at once into the shadow, or at the end of a code setup's read
+       of it, and applied after the packet's CIR has been streamed or, during
+       a code setup, when that setup ends
    * - two commits before the next packet
      - the later one replaces the earlier one in the shadow
    * - a ring write during a packet
@@ -383,13 +393,14 @@ Resets
      - Ring domain
    * - ``rst_n`` alone
      - returns to reset: the engine stops, ``smp_ready``, ``cir_tvalid`` and
-       ``irq`` go low, events, counts and the shadow clear, and the active
-       configuration is lost; after release it asks for a full transfer,
-       applies it, runs the code setup and then discards beats until
-       ``smp_first``
-     - keeps its registers; shows ``COMPUTE_RESET``; a transfer in flight is
-       completed after the compute domain returns, and the ring node answers
-       the request for a full transfer with its registers as they stand
+       ``irq`` go low, events, counts, ``LAST_EXPONENT`` and the shadow
+       clear, and the active configuration is lost; after release it asks for
+       a full transfer, applies it, runs the code setup and then discards
+       beats until ``smp_first``
+     - keeps its registers and the last whole status snapshot; shows
+       ``COMPUTE_RESET``; a transfer in flight is completed after the compute
+       domain returns, and the ring node answers the request for a full
+       transfer with its registers as they stand
    * - ``ring_rst_n`` alone
      - keeps running with its active configuration and any pending shadow; a
        capture cut by the reset is discarded, as in the table above
@@ -401,8 +412,13 @@ No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready`` is low, ``cir_tvalid`` is low, and the ring node ignores its
 input. After ``rst_n`` is released, ``smp_ready`` stays low until the
 configuration has arrived and its code setup is done, so a beat in the first
-cycle after the reset ends waits. A ring frame in the first two cycles after
-``ring_rst_n`` is released is dropped, as above.
+cycle after the reset ends waits. A ring frame whose header arrives at one of
+the first three edges of ``ring_clk`` after ``ring_rst_n`` rises is dropped, as
+above.
+
+``rst_n`` must stay low for at least two ``ring_clk`` cycles (100 ns). The ring
+node samples the compute domain's reset on ``ring_clk``, so a shorter pulse can
+reset the compute domain without ``COMPUTE_RESET`` ever showing.
 
 Scan
 ----

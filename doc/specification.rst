@@ -175,9 +175,10 @@ Saturation can only clip a result that reaches the bound itself, by one step
 ``B`` comes from the loader's peak for the first forward pass. It is measured on
 the whole symbol before the transform starts, and every sample is stored
 unhalved, so the symbol is scaled once as a whole. For every later pass ``B`` is
-the peak ``L1`` of the previous pass's outputs, measured on the results of its
-last stage. The spectrum step uses the forward peak ``B_X`` and the code peak
-``B_C``: ``H_s = max(0, clog2(B_X) + clog2(B_C) - 30)``, at most 2. It bounds
+the peak ``L1`` of the outputs of the step before it (for the first inverse
+pass, the spectrum step), measured on the results of its last stage. The
+spectrum step uses the forward peak ``B_X`` and the code peak ``B_C``:
+``H_s = max(0, clog2(B_X) + clog2(B_C) - 30)``, at most 2. It bounds
 ``|X conj(C)| / 2^(15 + H_s)`` by 2^15, and the ramp's magnitude is at most 1.
 
 The exponent of a transform is the sum of its passes' ``H``. A symbol's total
@@ -413,22 +414,27 @@ the acknowledge is raised. A pending shadow is applied between packets, when
 the engine is idle.
 
 Status crosses back the same way, and the clk side refreshes its snapshot
-whenever no transfer is in flight. After a compute reset the clk side asks for a
-full configuration transfer through a flag in its status, and the ring node
-answers with its registers as they stand. After a ring reset the status
-refresh brings the ring side up to date. Each side ignores the handshake while
-the other domain is in reset. Interrupt events are sticky in the clk domain,
-and an event wins over a clear that arrives in the same cycle.
+whenever no transfer is in flight. The ring node holds each status capture for
+three ``ring_clk`` cycles before reads see it, and discards it if the compute
+domain's reset is seen in those cycles. After a compute reset the clk side
+asks for a full configuration transfer through a flag in its status, and the
+ring node answers with its registers as they stand. After a ring reset the
+status refresh brings the ring side up to date. Each side ignores the
+handshake while the other domain is in reset. Interrupt events are sticky in
+the clk domain, and an event wins over a clear that arrives in the same cycle.
 
 Floorplan
 ---------
 
 The outline is a 4:1 rectangle, width to height, squeezed between the front end
-(south) and the ranging subsystem (north). The core area is the standard-cell
-area of the netlist as placed in the floorplan (with scan flip-flops and tie
-cells) plus 713,128 um\ :sup:`2` of SRAM, divided by the starting utilization
-of 0.53. The die, which is the outline, is the 4:1 rectangle, with the core 20
-um inside it on every side for the power ring.
+(south) and the ranging subsystem (north). It was sized at the RTL freeze for
+a starting utilization of 0.53, from the standard-cell area of the netlist as
+placed in the floorplan (with scan flip-flops and tie cells) plus
+713,128 um\ :sup:`2` of SRAM, and is fixed from then on. The die, which is the
+outline, is 3,577.92 um by 895.86 um, with the core 20.16 um inside the west
+and east edges and 22.68 um inside the south and north edges for the power
+ring. The floorplan takes these as fixed values, so the starting utilization
+follows the netlist.
 
 .. code-block:: text
 
@@ -520,9 +526,11 @@ The RTL was first frozen at commit 4b2561d, after the last changes that the
 first full pass called for (run record R2). It was frozen again at e82d6c3,
 which builds the operand file from multiplexer cells (design review RV-1, run
 record R7). A port register for the CIR stream followed at 9559664 (design
-review RV-6, run record R9). The outline comes from the floorplan of each
-RTL's netlist, so the port register's 428 cells grew the die by 0.5%, within
-the outline goal of 3,207,100 um\ :sup:`2`:
+review RV-6, run record R9). Each of these floorplans sized the outline from
+its RTL's netlist, so the port register's 428 cells grew the die by 0.5%,
+within the outline goal of 3,207,100 um\ :sup:`2`. The port register's outline
+is the fixed outline given under Floorplan above. The mends at a6a637b (a last
+symbol without ``smp_last``, whole status snapshots, run record R12) keep it:
 
 .. list-table::
    :header-rows: 1
@@ -531,15 +539,19 @@ the outline goal of 3,207,100 um\ :sup:`2`:
      - First freeze (4b2561d)
      - Second freeze (e82d6c3)
      - Port register (9559664)
+     - Mends (a6a637b)
    * - Die (the outline)
      - 3,579.84 um by 895.86 um, 4.00:1
      - 3,574.56 um by 892.08 um, 4.01:1, 3,188,793 um\ :sup:`2`
      - 3,577.92 um by 895.86 um, 3.99:1, 3,205,315 um\ :sup:`2`
+     - the same, fixed
    * - Core
      - 3,539.52 um by 850.50 um
      - 3,534.24 um by 846.72 um
      - 3,537.60 um by 850.50 um
+     - 3,537.60 um by 850.50 um
    * - Core margin
+     - 20.16 um at the sides, 22.68 um at the top and bottom
      - 20.16 um at the sides, 22.68 um at the top and bottom
      - 20.16 um at the sides, 22.68 um at the top and bottom
      - 20.16 um at the sides, 22.68 um at the top and bottom
@@ -549,6 +561,8 @@ the outline goal of 3,207,100 um\ :sup:`2`:
      - 53.00%, from 872,843 um\ :sup:`2` of cells and 713,127 um\ :sup:`2`
        of SRAM
      - 53.00%, from 881,463 um\ :sup:`2` of cells and 713,127 um\ :sup:`2`
+       of SRAM
+     - 53.12%, from 885,082 um\ :sup:`2` of cells and 713,127 um\ :sup:`2`
        of SRAM
 
 From here on an RTL change needs a reason from a report, a review or a failing
