@@ -28,6 +28,14 @@ module katabatic_cir_tb;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_PHASE = 13.37;
   localparam real RING_SKEW = 5.0;
+  // The status handshake takes STATUS_LOOP ring cycles. When rst_n rises just after a ring edge, the ring node
+  // takes a snapshot at the third edge after that one and then once a loop, which the status tests rely on.
+  localparam int STATUS_LOOP = 6;
+  localparam int STATUS_TRIALS = 15;
+  // rst_n falling this long after a loop's first edge lands in the two ring cycles before a capture
+  localparam real STATUS_CUT_OFFSET = 125.0;
+  // a read frame started this many ring cycles into a loop has its first data byte on the capture edge
+  localparam int COUNT_FRAME_PHASE = 5;
 
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -36,8 +44,12 @@ module katabatic_cir_tb;
   localparam logic [7:0] ADDR_IRQ_STATUS = 8'h03;
   localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h04;
   localparam logic [7:0] ADDR_BLOCK_COUNT = 8'h05;
+  localparam logic [7:0] ADDR_REF_EXP = 8'h06;
+  localparam logic [7:0] ADDR_AMPLITUDE = 8'h07;
   localparam logic [7:0] ADDR_CODE = 8'h20;
   localparam logic [7:0] ADDR_SAT_COUNT_FFT = 8'h40;
+  localparam logic [7:0] ADDR_SAT_COUNT_CIR = 8'h42;
+  localparam logic [7:0] ADDR_DROP_COUNT = 8'h44;
   localparam logic [7:0] ADDR_PACKET_COUNT = 8'h46;
   localparam logic [7:0] COMMIT = 8'h01;
   localparam logic [7:0] ID_VALUE = 8'hC1;
@@ -334,15 +346,21 @@ module katabatic_cir_tb;
     return count;
   endfunction
 
-  // expected CIRs, in stream order; slot -1 is the zero CIR of a packet whose symbols were all dropped
+  // expected CIRs, in stream order; slot -1 is the zero CIR of a packet whose symbols were all dropped, and -2 a
+  // CIR whose lags are not compared
   localparam int ZERO_CIR = -1;
+  localparam int ANY_CIR = -2;
   localparam longint NO_CYCLE = -1;
 
   int expect_slot [$];
   int expect_index [$];
 
   function automatic string expect_name(input int slot);
-    return (slot == ZERO_CIR) ? "all-dropped" : slot_case[slot];
+    case (slot)
+      ZERO_CIR: return "all-dropped";
+      ANY_CIR: return "unchecked";
+      default: return slot_case[slot];
+    endcase
   endfunction
 
   task automatic expect_case(input int slot);
@@ -469,6 +487,7 @@ module katabatic_cir_tb;
   int     cirs_owed = 0;
   int     cuts_seen = 0;
   int     strays_seen = 0;
+  longint packet_end_cycle = 0;
   longint packet_first_cycles [$];
   longint tlast_cycles [$];
   longint ready_after_tlast [$];
@@ -495,6 +514,7 @@ module katabatic_cir_tb;
     frame_symbol++;
     if (frame_symbol >= frame_blocks) begin
       frame_in_packet = 1'b0;
+      packet_end_cycle = cycle;
       cirs_owed++;
     end
   endfunction
@@ -537,7 +557,7 @@ module katabatic_cir_tb;
         measure_start = frame_symbol_start;
         measure_last_beat = cycle;
         measure_stream = frame_symbol + 1 >= frame_blocks;
-      end else begin
+      end else if (frame_symbol + 1 < frame_blocks) begin
         frame_discard = 1'b1;
       end
       symbol_done();
@@ -639,9 +659,9 @@ module katabatic_cir_tb;
     if (expect_slot.size() != 0) begin
       slot = expect_slot[0];
       index = expect_index[0];
-      expected = (slot == ZERO_CIR) ? '0 : cir_words[slot][index * LAGS + cir_lag];
+      expected = (slot < 0) ? '0 : cir_words[slot][index * LAGS + cir_lag];
       checks++;
-      if (cir_tdata !== expected) begin
+      if (slot != ANY_CIR && cir_tdata !== expected) begin
         if (lag_errors < 6) begin
           $display("  %s CIR %0d lag %0d: I %0d Q %0d, expected I %0d Q %0d", expect_name(slot), index, cir_lag,
                    $signed(cir_tdata[63:32]), $signed(cir_tdata[31:0]), $signed(expected[63:32]),
@@ -1285,6 +1305,123 @@ module katabatic_cir_tb;
     end
   endtask
 
+  // one symbol of a case, with smp_first and smp_last as given
+  task automatic queue_symbol(input int slot, input int symbol, input bit first, input bit last, input int blocks);
+    logic [129:0] beat;
+    for (int index = 0; index < SYMBOL_BEATS; index++) begin
+      beat = smp_beats[slot][symbol * SYMBOL_BEATS + index];
+      beat[129] = first && index == 0;
+      beat[128] = last && index == SYMBOL_BEATS - 1;
+      beat_queue.push_back(beat);
+    end
+    if (first) begin
+      packet_blocks.push_back(blocks);
+    end
+  endtask
+
+  task automatic queue_beat(input bit first, input bit last, input int blocks);
+    beat_queue.push_back({first, last, $urandom, $urandom, $urandom, $urandom});
+    if (first) begin
+      packet_blocks.push_back(blocks);
+    end
+  endtask
+
+  // Waits until the beat that completes a packet is accepted and CIR number cir starts streaming, and gives the
+  // cycles from that beat to cir_tvalid rising, or -1 if cir_tvalid is still low limit cycles later.
+  task automatic stream_delay(input longint beats, input int cir, input int limit, output int delay);
+    wait_accepted(beats);
+    for (int count = 0; count < limit && cir_started <= cir; count++) begin
+      clk_tick();
+    end
+    delay = (cir_started > cir) ? int'(stream_start - packet_end_cycle) : -1;
+  endtask
+
+  task automatic check_framing(input logic [7:0] drops, input logic [7:0] set, input logic [7:0] clear,
+                               input string what);
+    logic [7:0] values [$];
+    logic [7:0] events;
+    ring_wait(16);
+    read_registers(ADDR_DROP_COUNT, 1, values);
+    check_byte(values[0], drops, 8'hFF, $sformatf("%s: DROP_COUNT", what));
+    read_register(ADDR_IRQ_STATUS, events);
+    check_byte(events, set, set | clear, $sformatf("%s: IRQ_STATUS", what));
+  endtask
+
+  function automatic void check_missing_last_delay(input int delay, input int expected);
+    checks++;
+    if (delay < 0) begin
+      fail("cir_tvalid still low after the 127th beat of a last symbol without smp_last");
+    end else if (delay != expected) begin
+      fail($sformatf("cir_tvalid rose %0d cycles after the 127th beat of a last symbol without smp_last, expected %0d",
+                     delay, expected));
+    end
+  endfunction
+
+  // A packet's last symbol without smp_last is dropped at its 127th beat and completes the packet. Scaling's
+  // packets are single symbols, so with two symbols a packet and the second dropped, the CIR is that of the first.
+  task automatic test_missing_last();
+    localparam int BLOCKS = 2;
+    localparam int STREAM_LIMIT = 64;
+    int     early_delay;
+    int     delay;
+    int     cirs;
+    longint beats;
+    load_case(1, "scaling");
+    check(cir_total[1] >= 8 && beat_total[1] == cir_total[1] * SYMBOL_BEATS && blocks_of(1) == 1,
+          "bench: scaling must hold single-symbol packets");
+    cfg_image[1][ADDR_BLOCK_COUNT] = 8'(BLOCKS);
+    configure_case(1);
+
+    // first symbols without smp_last, discarded up to the next smp_last or cut by smp_first
+    cirs = cir_done;
+    beats = beats_accepted;
+    expect_slot.push_back(ZERO_CIR);
+    expect_index.push_back(0);
+    queue_symbol(1, 6, 1'b1, 1'b0, BLOCKS);
+    queue_beat(1'b0, 1'b0, BLOCKS);
+    queue_beat(1'b0, 1'b1, BLOCKS);
+    queue_beat(1'b0, 1'b1, BLOCKS);
+    stream_delay(beats + SYMBOL_BEATS + 3, cirs, STREAM_LIMIT, early_delay);
+    check(early_delay >= 0, "no CIR after a packet whose last symbol had an early smp_last");
+    expect_slot.push_back(ZERO_CIR);
+    expect_index.push_back(0);
+    queue_symbol(1, 7, 1'b1, 1'b0, BLOCKS);
+    queue_beat(1'b0, 1'b0, BLOCKS);
+    queue_beat(1'b1, 1'b1, BLOCKS);
+    queue_beat(1'b0, 1'b1, BLOCKS);
+    wait_quiet(cirs + 2);
+    check_framing(8'd5, SYMBOL_DROPPED | PACKET_CUT | CIR_READY, STRAY_BEAT, "first symbols without smp_last");
+    $display("cir_tvalid rose %0d cycles after an early smp_last ended a packet", early_delay);
+
+    // A last symbol without smp_last with the next packet's first beat right after it, and that packet's own last
+    // symbol without smp_last and no beat after it. Each CIR is that of the packet's first symbol.
+    clear_events(ALL_EVENTS);
+    cirs = cir_done;
+    beats = beats_accepted;
+    for (int packet = 0; packet < 2; packet++) begin
+      expect_slot.push_back(1);
+      expect_index.push_back(2 * packet);
+      queue_symbol(1, 2 * packet, 1'b1, 1'b1, BLOCKS);
+      queue_symbol(1, 2 * packet + 1, 1'b0, 1'b0, BLOCKS);
+    end
+    for (int packet = 0; packet < 2; packet++) begin
+      stream_delay(beats + (2 * packet + 2) * SYMBOL_BEATS, cirs + packet, STREAM_LIMIT, delay);
+      check_missing_last_delay(delay, early_delay);
+    end
+    if (delay < 0) begin
+      // a smp_last ends a discard that the block may have begun, so that the checks below still run
+      queue_beat(1'b0, 1'b1, BLOCKS);
+    end
+    wait_quiet(cirs + 2);
+    check_framing(8'd2, SYMBOL_DROPPED | CIR_READY, PACKET_CUT | STRAY_BEAT, "last symbols without smp_last");
+
+    // beats after the last of them are outside a packet
+    queue_beat(1'b0, 1'b0, BLOCKS);
+    queue_beat(1'b0, 1'b1, BLOCKS);
+    wait_quiet(cir_done);
+    check_framing(8'd2, STRAY_BEAT, PACKET_CUT, "beats after a packet completed at a 127th beat");
+  endtask
+
   // a long cir_tready stall holds the next packet off
   task automatic test_backpressure();
     load_case(0, case_name("short"));
@@ -1812,6 +1949,155 @@ module katabatic_cir_tb;
     check_summary(0, 1, 1'b0, 1'b0);
   endtask
 
+  // rst_n rises just after a ring edge, whose number is given
+  task automatic release_after_ring_edge(output longint released);
+    ring_tick();
+    rst_n = 1'b1;
+    released = ring_cycle;
+  endtask
+
+  // returns RING_SKEW after the next ring edge that lies offset edges past a multiple of period from reference
+  task automatic ring_align(input longint reference, input int period, input int offset);
+    ring_tick();
+    while ((ring_cycle - reference - offset) % period != 0) begin
+      ring_tick();
+    end
+  endtask
+
+  // STATUS, IRQ_STATUS and 0x40 to 0x46 as one list
+  task automatic raw_read_snapshot(output logic [7:0] values [$]);
+    logic [7:0] counts [$];
+    raw_read(ADDR_STATUS, 2, values);
+    raw_read(ADDR_SAT_COUNT_FFT, 7, counts);
+    values = {values, counts};
+  endtask
+
+  // rst_n falls offset ns into a status loop counted from the last release, and the snapshot registers must read
+  // as before it fell for as long as COMPUTE_RESET is shown
+  task automatic status_reset_trial(input longint released, input real offset, output longint next_release);
+    logic [7:0] settled [$];
+    logic [7:0] held [$];
+    logic [7:0] shown [$];
+    logic [7:0] status;
+    ring_acquire();
+    raw_read_snapshot(settled);
+    ring_align(released, STATUS_LOOP, 0);
+    #(offset - RING_SKEW);
+    rst_n = 1'b0;
+    raw_poll(ADDR_STATUS, COMPUTE_RESET, COMPUTE_RESET, 4, status);
+    raw_read_snapshot(held);
+    raw_read(ADDR_STATUS, 1, shown);
+    check((shown[0] & COMPUTE_RESET) != 0, "bench: COMPUTE_RESET cleared before the snapshot was read");
+    check_byte(held[0], settled[0], 8'h1C, $sformatf("STATUS with rst_n falling %.0f ns into a status loop", offset));
+    for (int index = 1; index < settled.size(); index++) begin
+      check_byte(held[index], settled[index], 8'hFF,
+                 $sformatf("register %02x with rst_n falling %.0f ns into a status loop",
+                           index == 1 ? ADDR_IRQ_STATUS : ADDR_SAT_COUNT_FFT + 8'(index - 2), offset));
+    end
+    release_after_ring_edge(next_release);
+    ring_release();
+  endtask
+
+  task automatic test_status_reset();
+    logic [7:0] status;
+    logic [7:0] events;
+    longint     released;
+    ring_acquire();
+    rst_n = 1'b0;
+    ring_wait(3);
+    release_after_ring_edge(released);
+    ring_release();
+    await_compute_ready();
+
+    // one trial from a snapshot with events and counts set
+    poll_events(CONFIG_APPLIED, CONFIG_APPLIED, 150, "CONFIG_APPLIED after rst_n", events);
+    queue_stray_beats(2);
+    probe_block_count(blocks_of(0));
+    ring_wait(16);
+    status_reset_trial(released, STATUS_CUT_OFFSET, released);
+
+    // sweep over one loop, each trial in the code setup that follows the release before it
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      await_compute_ready();
+      poll_status(BUSY | CONFIG_PENDING | ENGINE_ACTIVE | NEED_CONFIG, ENGINE_ACTIVE, 20,
+                  "ENGINE_ACTIVE in the code setup after rst_n", status);
+      status_reset_trial(released, 7.0 + 20.0 * trial, released);
+    end
+    await_compute_ready();
+  endtask
+
+  // Both bytes of SAT_COUNT_CIR read in one frame come from one snapshot. With REF_EXP 0 one symbol of full-scale
+  // noise saturates nearly every lag, so the count climbs past 255 in the symbol's last inverse pass. The frames
+  // that read it meanwhile are as long as the status loop, and each puts the edge between its two data bytes where
+  // a capture lands.
+  task automatic test_count_reads();
+    logic [7:0]  values [$];
+    logic [7:0]  reply [$];
+    logic [15:0] count;
+    logic [15:0] previous;
+    logic [15:0] final_count;
+    logic [15:0] counts [$];
+    int          climbing;
+    int          cirs;
+    longint      released;
+    longint      beats;
+    load_case(0, "scaling");
+    cfg_image[0][ADDR_IRQ_ENABLE] = 8'h00;
+    cfg_image[0][ADDR_BLOCK_COUNT] = 8'd1;
+    cfg_image[0][ADDR_REF_EXP] = 8'h00;
+    cfg_image[0][ADDR_AMPLITUDE] = 8'hFF;
+    cfg_image[0][ADDR_AMPLITUDE + 1] = 8'h7F;
+
+    // the configuration goes over with the transfer that follows rst_n
+    assert_compute_reset();
+    write_config(0);
+    ring_acquire();
+    ring_wait(2);
+    release_after_ring_edge(released);
+    ring_release();
+    await_compute_ready();
+
+    cirs = cir_done;
+    beats = beats_accepted;
+    expect_slot.push_back(ANY_CIR);
+    expect_index.push_back(0);
+    queue_beat(1'b1, 1'b0, 1);
+    repeat (SYMBOL_BEATS - 2) queue_beat(1'b0, 1'b0, 1);
+    queue_beat(1'b0, 1'b1, 1);
+    wait_accepted(beats + SYMBOL_BEATS);
+
+    ring_acquire();
+    ring_align(released, STATUS_LOOP, COUNT_FRAME_PHASE);
+    previous = '0;
+    while (cir_started <= cirs && counts.size() < 4 * STALL_LIMIT / STATUS_LOOP) begin
+      ring_frame({8'h00, ADDR_SAT_COUNT_CIR, 8'h00, 8'h00}, reply);
+      count = {reply[3], reply[2]};
+      check(count >= previous, $sformatf("SAT_COUNT_CIR read as %0d in the frame after one that read %0d", count,
+                                         previous));
+      previous = count;
+      counts.push_back(count);
+    end
+    ring_release();
+    wait_quiet(cirs + 1);
+
+    // no read above the final count, and some on the way up
+    ring_wait(16);
+    read_registers(ADDR_SAT_COUNT_FFT, 4, values);
+    final_count = {values[3], values[2]};
+    check(final_count > 16'd255, "bench: SAT_COUNT_CIR stayed below 256");
+    climbing = 0;
+    foreach (counts[index]) begin
+      check(counts[index] <= final_count,
+            $sformatf("SAT_COUNT_CIR read as %0d in the symbol, %0d after it", counts[index], final_count));
+      if (counts[index] != 0 && counts[index] != final_count) begin
+        climbing++;
+      end
+    end
+    $display("SAT_COUNT_CIR %0d after one symbol, %0d frames read it, %0d of them on the way up", final_count,
+             counts.size(), climbing);
+    check(climbing > 1, "SAT_COUNT_CIR never read between zero and its final value while it climbed");
+  endtask
+
   // register map and ring protocol
   task automatic test_ring();
     logic [7:0] values [$];
@@ -2086,6 +2372,9 @@ module katabatic_cir_tb;
         mode = READY_RANDOM;
       end
       test_cases(names, gaps, mode, percent);
+      if (test_name == "framing" && case_override == "") begin
+        test_missing_last();
+      end
       if (test_name == "wrap" && case_override == "") begin
         check(cfg_image[0][ADDR_BLOCK_COUNT] == 8'd1, "bench: case wrap needs a block count of 1");
         cfg_image[0][ADDR_BLOCK_COUNT] = 8'd0;
@@ -2155,6 +2444,7 @@ module katabatic_cir_tb;
     wait (tests_started);
     if (test_name == "capture") begin
       test_capture();
+      test_status_reset();
       test_done = 1'b1;
     end
   end
@@ -2163,6 +2453,7 @@ module katabatic_cir_tb;
     wait (tests_started);
     if (test_name == "ring") begin
       test_ring();
+      test_count_reads();
       test_done = 1'b1;
     end
   end
