@@ -218,8 +218,11 @@ module kc_ring_node (
   // compute reset clears the clk side's registers asynchronously, so a capture
   // near it can be torn, and we drop any capture whose wait sees the reset.
   // The snapshot also stays put while a read frame that we own passes, so that
-  // every byte of one frame comes from one snapshot.
+  // every byte of one frame comes from one snapshot. A capture that arrives
+  // while a ready stage waits for such a frame is acknowledged but not kept,
+  // so that frames read back to back still see a newer snapshot each time.
   logic        status_capture;
+  logic        stage_load;
   logic        stage_clk;
   logic        stage_full;
   logic [1:0]  stage_age;
@@ -247,10 +250,11 @@ module kc_ring_node (
 
   assign status_capture = status_req_sync && compute_up && !status_ack;
   assign snap_commit = stage_full && stage_age == 2'd2 && compute_up && !(in_frame && owned_read);
+  assign stage_load = status_capture && !(stage_full && stage_age == 2'd2 && in_frame && owned_read);
 
   kc_clock_gate u_clock_gate_stage (
     .clk(ring_clk),
-    .enable(status_capture),
+    .enable(stage_load),
     .test_enable(scan_en),
     .gated_clk(stage_clk)
   );
@@ -283,7 +287,7 @@ module kc_ring_node (
       stage_age <= '0;
     end else if (!compute_up) begin
       stage_full <= 1'b0;
-    end else if (status_capture) begin
+    end else if (stage_load) begin
       stage_full <= 1'b1;
       stage_age <= '0;
     end else if (snap_commit) begin
@@ -368,7 +372,7 @@ module kc_ring_node (
       stage_need_config <= 1'b0;
       snap_need_config <= 1'b0;
     end else begin
-      if (status_capture) begin
+      if (stage_load) begin
         stage_need_config <= status_need_config;
       end else if (need_config_void) begin
         stage_need_config <= 1'b0;
