@@ -525,11 +525,11 @@ class Engine:
             self.counters.strays += 1
             return
 
-        # A symbol that missed its smp_last ends at the next smp_last, so the
-        # packet's symbol count and the CIR stream wait for that beat.
+        # A symbol that misses its smp_last is dropped at its 127th beat. When
+        # the packet goes on, its beats are discarded up to the next smp_last.
         if self.discarding:
             if beat.last:
-                self.finish_symbol(dropped=True)
+                self.discarding = False
             return
 
         self.pending.append(beat)
@@ -539,7 +539,8 @@ class Engine:
             self.finish_symbol(dropped)
         elif len(self.pending) == SYMBOL_BEATS:
             self.counters.drops += 1
-            self.discarding = True
+            self.finish_symbol(dropped=True)
+            self.discarding = self.in_packet
 
     def run(self, beats):
         for beat in beats:
@@ -764,19 +765,21 @@ def selftest():
     config = Config(block_count=3, amplitude=0x2000, code=selftest_code(11))
     beats = [Beat([(1, 1)] * 4) for _ in range(2)]
     beats += symbol_beats(symbols[0], first=True)
-    early = symbol_beats(symbols[1])[:40]
-    early[-1].last = True
     missing = symbol_beats(symbols[2])
     missing[-1].last = False
     tail = [Beat([(0, 0)] * 4) for _ in range(3)]
     tail[-1].last = True
-    beats += early + missing + tail
+    early = symbol_beats(symbols[1])[:40]
+    early[-1].last = True
+    beats += missing + tail + early
     alone = Beat([(0, 0)] * 4, first=True, last=True)
     beats += [alone] + symbol_beats(symbols[3]) + symbol_beats(symbols[0], first=True)
-    beats += symbol_beats(symbols[1]) + symbol_beats(symbols[2])
+    last_missing = symbol_beats(symbols[2])
+    last_missing[-1].last = False
+    beats += symbol_beats(symbols[1]) + last_missing + [Beat([(0, 0)] * 4) for _ in range(2)]
     engine = Engine(config).run(beats)
     counters = engine.counters
-    check((counters.cirs, counters.drops, counters.strays, counters.cuts) == (2, 3, 2, 1),
+    check((counters.cirs, counters.drops, counters.strays, counters.cuts) == (2, 4, 4, 1),
           f"framing: {counters.cirs} CIR, {counters.drops} drops, {counters.strays} strays, {counters.cuts} cut")
 
     print("self-test " + ("failed" if failures else "passed"))
