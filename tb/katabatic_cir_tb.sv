@@ -36,6 +36,11 @@ module katabatic_cir_tb;
   localparam real STATUS_CUT_OFFSET = 125.0;
   // a read frame started this many ring cycles into a loop has its first data byte on the capture edge
   localparam int COUNT_FRAME_PHASE = 5;
+  // A status change must read back within this many back-to-back read frames as long as the status loop. It lands
+  // in a kept capture within two loops, because the capture in flight can predate it and the next is dropped if a
+  // ready stage is waiting on a frame. The stage then commits within a loop and a frame, and the next frame reads
+  // it.
+  localparam int CHANGE_FRAMES = 5;
 
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -2026,6 +2031,22 @@ module katabatic_cir_tb;
     await_compute_ready();
   endtask
 
+  // STRAY_BEAT read in back-to-back frames as long as the status loop, started phase ring cycles into a loop,
+  // until it reads as value
+  task automatic frames_until_stray_beat(input longint released, input int phase, input logic [7:0] value,
+                                         input string change, output int frames);
+    logic [7:0] reply [$];
+    ring_align(released, STATUS_LOOP, phase);
+    frames = 0;
+    do begin
+      ring_frame({8'h00, ADDR_STATUS, 8'h00, 8'h00}, reply);
+      frames++;
+    end while ((reply[3] & STRAY_BEAT) != value && frames < CHANGE_FRAMES);
+    check((reply[3] & STRAY_BEAT) == value,
+          $sformatf("IRQ_STATUS still %02x after %0d back-to-back reads at status loop phase %0d, STRAY_BEAT %s",
+                    reply[3], frames, phase, change));
+  endtask
+
   // Both bytes of SAT_COUNT_CIR read in one frame come from one snapshot. With REF_EXP 0 one symbol of full-scale
   // noise saturates nearly every lag, so the count climbs past 255 in the symbol's last inverse pass. The frames
   // that read it meanwhile are as long as the status loop, and each puts the edge between its two data bytes where
@@ -2039,6 +2060,9 @@ module katabatic_cir_tb;
     logic [15:0] counts [$];
     int          climbing;
     int          cirs;
+    logic [7:0]  events;
+    int          frames;
+    int          slowest;
     longint      released;
     longint      beats;
     load_case(0, "scaling");
@@ -2096,6 +2120,26 @@ module katabatic_cir_tb;
     $display("SAT_COUNT_CIR %0d after one symbol, %0d frames read it, %0d of them on the way up", final_count,
              counts.size(), climbing);
     check(climbing > 1, "SAT_COUNT_CIR never read between zero and its final value while it climbed");
+
+    // a stray beat and its clear at every phase of the read frames to the status loop
+    read_register(ADDR_IRQ_STATUS, events);
+    check_byte(events, 8'h00, STRAY_BEAT, "bench: IRQ_STATUS before the stray beats");
+    slowest = 0;
+    ring_acquire();
+    for (int phase = 0; phase < STATUS_LOOP; phase++) begin
+      beats = beats_accepted;
+      queue_stray_beats(1);
+      wait_accepted(beats + 1);
+      frames_until_stray_beat(released, phase, STRAY_BEAT, "set by a stray beat", frames);
+      slowest = frames > slowest ? frames : slowest;
+      raw_wait_transfer();
+      raw_write(ADDR_IRQ_STATUS, {STRAY_BEAT});
+      frames_until_stray_beat(released, phase, 8'h00, "cleared", frames);
+      slowest = frames > slowest ? frames : slowest;
+    end
+    ring_release();
+    $display("STRAY_BEAT read back in at most %0d back-to-back frames after a change (limit %0d)", slowest,
+             CHANGE_FRAMES);
   endtask
 
   // register map and ring protocol
