@@ -31,6 +31,8 @@ module katabatic_cir_tb;
   // The status handshake takes STATUS_LOOP ring cycles. When rst_n rises just after a ring edge, the ring node
   // takes a snapshot at the third edge after that one and then once a loop, which the status tests rely on.
   localparam int STATUS_LOOP = 6;
+  // ring cycles from rst_n release until the full transfer is captured, two status loops and a handshake
+  localparam int RELEASE_TRANSFER_RING_CYCLES = 2 * STATUS_LOOP + 2;
   localparam int STATUS_TRIALS = 15;
   // rst_n falling this long after a loop's first edge lands in the two ring cycles before a capture
   localparam real STATUS_CUT_OFFSET = 125.0;
@@ -1644,8 +1646,27 @@ module katabatic_cir_tb;
     check_byte(value, 8'(cir_done_since_reset), 8'hFF, "PACKET_COUNT");
   endtask
 
+  // A commit taken at the sixth ring edge after the release answers the request for a full transfer. The next
+  // snapshot still shows NEED_CONFIG, and the STATUS read holds it in the stage until just after BUSY falls, where
+  // it must be dropped rather than start a second transfer and a second code setup.
+  task automatic release_into_commit();
+    logic [7:0] values [$];
+    longint     released;
+    ring_acquire();
+    release_after_ring_edge(released);
+    ring_wait(2);
+    values = {COMMIT};
+    raw_write(ADDR_CTRL, values);
+    raw_read(ADDR_STATUS, 1, values);
+    check((values[0] & (BUSY | WRITE_DROPPED | NEED_CONFIG)) == (BUSY | NEED_CONFIG),
+          $sformatf("bench: STATUS reads %02x behind the commit after rst_n release, expected BUSY and NEED_CONFIG",
+                    values[0]));
+    ring_release();
+  endtask
+
   // rst_n alone, in a symbol and in a CIR stream
   task automatic test_reset_compute();
+    int setup_limit;
     logic [7:0] status;
     logic [7:0] events;
     logic [7:0] values [$];
@@ -1667,12 +1688,16 @@ module katabatic_cir_tb;
     queue_beats(0, 0, 60, remainder - 60);
     poll_status(COMPUTE_RESET, COMPUTE_RESET, 20, "COMPUTE_RESET while rst_n is low", status);
     ring_wait(4);
-    release_compute_reset();
+    release_into_commit();
     wait_quiet(0);
     check(offered_at_release, "bench: no beat offered in the first cycle after rst_n release");
     check(first_ready_after_release - release_cycle >= SETUP_CYCLES_MIN,
           $sformatf("smp_ready rose %0d cycles after rst_n release, before a code setup could finish",
                     first_ready_after_release - release_cycle));
+    setup_limit = SETUP_CYCLES + int'($ceil(RELEASE_TRANSFER_RING_CYCLES * RING_PERIOD / clk_period));
+    check(first_ready_after_release - release_cycle <= setup_limit,
+          $sformatf("smp_ready rose %0d cycles after rst_n release, after one transfer and one code setup (%0d)",
+                    first_ready_after_release - release_cycle, setup_limit));
     $display("smp_ready first rose %0d cycles after rst_n release", first_ready_after_release - release_cycle);
     await_compute_ready();
     poll_events(STRAY_BEAT, STRAY_BEAT, 12, "STRAY_BEAT after beats without smp_first", events);
