@@ -9,8 +9,10 @@ here was measured on the final database of run R10 (run record R10). Run
 R11, one ``make signoff`` from a clean checkout of a later commit whose only
 change to the build is the LEF's antenna areas (run record R11), repeated it:
 the same ECO round figures and final timing, and Liberty models equal to the
-byte. The figures change with the next run. The release's sign-off status is
-in the README.
+byte. These runs are of the RTL before the mends of the last symbol without
+``smp_last`` and of the status snapshot, which add 66 flip-flops on
+``ring_clk``; the mended RTL has no signed-off final database yet, and the
+figures change with its run. The sign-off status is in the README.
 
 Hand-off views
 --------------

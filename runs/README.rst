@@ -179,6 +179,17 @@ placement estimates, so hold there means little.
      - 0 (router); deck: none (590 rules; density not run)
      - 1,810,086 (cells 1,096,959 at sign-off, SRAMs 713,127)
      - b81c83e
+   * - R12
+     - ``make views`` stage by stage in a development build, the mended RTL on
+       the fixed outline; no sign-off run
+     - -0.026 before the third ECO round (sign-off's extraction); +0.199 after
+       it (nominal)
+     - not noted
+     - +0.030
+     - 0
+     - 0 (router); deck: not run
+     - 1,598,209 at the floorplan (cells 885,082, SRAMs 713,127)
+     - 782c404
 
 Records
 -------
@@ -212,6 +223,8 @@ Records
 
 * ``r11_clean_signoff.rst``: R11, one ``make signoff`` from a clean checkout
   with the antenna areas on the abstract, on a new machine.
+* ``r12_mended_rtl.rst``: R12, the mended RTL on the fixed outline, built
+  stage by stage through the ECO rounds and the views; no sign-off run.
 
 ``signoff.csv`` holds the figures that R11 recorded. Sign-off's ``record``
 check compares later runs with it.
