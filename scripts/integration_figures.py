@@ -2,6 +2,7 @@
 """Figures of the integration notes, from a routed build.
 
 Usage: integration_figures.py BUILD_FOLDER [OUTPUT]
+(FIG_SPEF_DIR names another folder of sign-off's parasitics.)
 
 Reads the final database, sign-off's extraction that make views used, and the
 views (abstract LEF, Liberty models). Runs scripts/integration_figures.tcl once
@@ -29,8 +30,8 @@ class Failed(Exception):
 def session(build, corner):
     env = dict(os.environ)
     env.update(FIG_ODB=f"{build}/final/{TOP}.odb",
-               FIG_SPEF_DIR=f"{build}/views/extraction/signoff/parasitics",
                FIG_CORNER=corner)
+    env.setdefault("FIG_SPEF_DIR", f"{build}/views/extraction/signoff/parasitics")
     run = subprocess.run(["openroad", "-no_init", "-exit", "scripts/integration_figures.tcl"],
                          env=env, capture_output=True, text=True, timeout=3600)
     if run.returncode != 0 or "session done" not in run.stdout:

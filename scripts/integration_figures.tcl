@@ -43,7 +43,8 @@ dict for {group ports} $groups {
     set worst {}
     set where {}
     foreach port $ports {
-      if {[get_property $port direction] eq "input"} {
+      set input [expr {[get_property $port direction] eq "input"}]
+      if {$input} {
         set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
       } else {
         set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
@@ -52,7 +53,8 @@ dict for {group ports} $groups {
         set slack [get_property $path slack]
         if {$worst eq {} || $slack < $worst} {
           set worst $slack
-          set where "[get_full_name $port] [get_full_name [get_property $path endpoint]]"
+          set other [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]
+          set where "[get_full_name $port] [get_full_name $other]"
         }
       }
     }
@@ -96,7 +98,7 @@ foreach clock {clk ring_clk} {
   set flops {}
   set macros {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set row [list [arrival $pin $clock] [get_full_name [get_cells -of_objects $pin]]]
+    set row [list [arrival $pin $clock] [get_full_name $pin]]
     if {[get_property [get_cells -of_objects $pin] ref_name] in $srams} {
       lappend macros $row
     } else {
