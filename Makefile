@@ -135,9 +135,9 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 # Stages after placement and other targets
-# The views and sign-off follow the third ECO round, which follows the clock
-# ECO; SIGNOFF_ECO=eco2 or eco stops earlier.
-SIGNOFF_ECO ?= eco3
+# The views and sign-off follow the fourth ECO round, which follows the two
+# passes of the clock ECO; SIGNOFF_ECO=eco3, eco2 or eco stops earlier.
+SIGNOFF_ECO ?= eco4
 include $(wildcard flow/*.mk)
 
 # From a clean checkout to the GDS with its ECO and the views, then the whole

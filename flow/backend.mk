@@ -2,7 +2,7 @@
 
 BACKEND_SETTINGS := flow/backend_settings.tcl $(SETTINGS) flow/common.tcl
 
-.PHONY: scan cts route final eco eco2 eco3 clock_eco backend
+.PHONY: scan cts route final eco eco2 eco3 eco4 clock_eco clock_eco2 backend
 backend: eco
 
 # Scan stitching
@@ -78,32 +78,59 @@ $(CLOCK_ECO)/done: $(CLOCK_ECO)/inputs.sha256 | $(FINAL)/$(TOP).gds
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
 
+# Second pass of the clock ECO, on a new extraction of the first pass's
+# result. One buffer delays a group of flops by 0.10 to 0.14 ns at slow, and
+# in R13 the tree came out 0.42 ns wide before the ECO, so the first pass left
+# the earliest flops up to 0.07 ns below its window (0.365 ns of skew on
+# sign-off's extraction after the ECO rounds). Flops that are still early get a
+# second buffer.
+CLOCK_ECO2 := $(BUILD)/clock_eco2
+clock_eco2: $(CLOCK_ECO2)/done
+
+$(CLOCK_ECO2)/inputs.sha256: $(CLOCK_ECO)/inputs.sha256 $(CONSTRAINTS) flow/clock_eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
+	$(stamp)
+
+$(CLOCK_ECO2)/done: $(CLOCK_ECO2)/inputs.sha256 | $(CLOCK_ECO)/done
+	@rm -rf $(@D)/signoff $(@D)/reports
+	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
+	$(call run,CLOCK_ECO_PASS=2 STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/clock_eco.tcl,eco)
+	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
+	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
+	@touch $@
+
 # First ECO round on the routed database, on a nominal extraction
 ECO := $(BUILD)/eco
 eco: $(ECO)/done
 
-$(ECO)/inputs.sha256: $(CLOCK_ECO)/inputs.sha256 $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
+$(ECO)/inputs.sha256: $(CLOCK_ECO2)/inputs.sha256 $(CONSTRAINTS) flow/eco.tcl flow/stream.py $(BACKEND_SETTINGS) FORCE
 	$(stamp)
 
-$(ECO)/done: $(ECO)/inputs.sha256 | $(CLOCK_ECO)/done
+$(ECO)/done: $(ECO)/inputs.sha256 | $(CLOCK_ECO2)/done
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=extract SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,extract)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
 	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
 
-# Second and third ECO rounds, each on sign-off's own extraction of the round
+# Second, third and fourth ECO rounds, each on sign-off's own extraction of the round
 # before: the nominal extraction of the first round reads the slow corner
 # optimistic, since sign-off adds via resistance and maximum RC. In R8 the
-# second round left one endpoint 0.010 ns short.
+# second round left one endpoint 0.010 ns short. In R13 the third round left
+# five endpoints up to 0.061 ns short on sign-off's extraction, since the nets
+# whose pins it swapped are timed on estimates until they are routed again; a
+# fourth round on that extraction met setup (+0.008 ns) in a trial on R13's
+# database.
 ECO2 := $(BUILD)/eco2
 ECO3 := $(BUILD)/eco3
+ECO4 := $(BUILD)/eco4
 eco2: $(ECO2)/done
 eco3: $(ECO3)/done
+eco4: $(ECO4)/done
 
 $(ECO2)/done: $(ECO)/done
 $(ECO3)/done: $(ECO2)/done
-$(ECO2)/done $(ECO3)/done:
+$(ECO4)/done: $(ECO3)/done
+$(ECO2)/done $(ECO3)/done $(ECO4)/done:
 	@rm -rf $(@D); mkdir -p $(@D)
 	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
 	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)

@@ -9,6 +9,11 @@ set out $::env(STAGE_OUT)
 set final $::env(FINAL_OUT)
 file mkdir $out/reports
 
+# The stage runs twice: the second pass reads the first pass's result on a new
+# extraction. Its buffers take the pass's number in their names.
+set pass [expr {[info exists ::env(CLOCK_ECO_PASS)] ? $::env(CLOCK_ECO_PASS) : 1}]
+set prefix [expr {$pass == 1 ? "" : $pass}]
+
 set ::clock_tree_built 1
 read_libraries
 read_db $final/$design.odb
@@ -210,7 +215,7 @@ foreach iterm $slow_pins {
   if {$far || $stayed} {
     # A pin that stayed on its net gets the buffer beside it, as in R9.
     set at [expr {$far ? 0.5 : 1.0}]
-    set name clock_eco_[incr count]
+    set name clock_eco${prefix}_[incr count]
     puts $file "buffer $name [expr {$far ? "halfway to" : "beside"}] $pin_name"
     insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin_name] \
       -location [list [um [expr {$driver_x + $at * ($x - $driver_x)}]] [um [expr {$driver_y + $at * ($y - $driver_y)}]]] \
@@ -241,7 +246,7 @@ set buffers 0
 dict for {net loads} $early {
   set driver [driver_of $net]
   lassign [[$driver getInst] getLocation] x y
-  set name clock_skew_[incr buffers]
+  set name clock_skew${prefix}_[incr buffers]
   puts $file [format "buffer %s: %d flops of %s" $name [llength $loads] [$net getName]]
   set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \

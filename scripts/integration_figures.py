@@ -58,11 +58,14 @@ def session(build, corner):
     return ports, clocks, srams
 
 
-def liberty_pins(path):
-    """Each pin's timing groups: (related pin, timing type, {table: [values]}, index_1)."""
+def liberty_pins(path, prefixes):
+    """Timing groups of the pins whose names start with prefixes:
+    (related pin, timing type, {table: (index_1, values)})."""
     text = open(path).read()
     pins = {}
     for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        if not match.group(1).startswith(prefixes):
+            continue
         start = match.end()
         depth, at = 1, start
         while depth:
@@ -104,11 +107,9 @@ def at_load(index, values, load):
 
 
 def ring_hop(views, corner, load):
-    pins = liberty_pins(f"{views}/{TOP}_{corner}.lib")
+    pins = liberty_pins(f"{views}/{TOP}_{corner}.lib", ("ring_out_", "ring_in_"))
     outputs, setups, holds = [], [], []
     for name, arcs in pins.items():
-        if not name.startswith(("ring_out_", "ring_in_")):
-            continue
         for related, kind, tables in arcs:
             if related != "ring_clk":
                 raise Failed(f"{corner}: {name} timed to {related}")
@@ -126,7 +127,7 @@ def ring_hop(views, corner, load):
 
 def antenna(views):
     text = open(f"{views}/{TOP}.lef").read()
-    gates, diffusions, inputs, outputs = [], 0, 0, 0
+    gates, diffusions, inputs, outputs = [], {}, 0, 0
     for match in re.finditer(r'\n  PIN (\S+)\n(.*?)\n  END \1', text, re.S):
         body = match.group(2)
         if "USE POWER" in body or "USE GROUND" in body:
@@ -137,9 +138,10 @@ def antenna(views):
         outputs += direction == "OUTPUT"
         if direction == "INPUT" and gate:
             gates.append(max(gate))
-        diffusions += "ANTENNADIFFAREA" in body
-    if not inputs or not outputs:
-        raise Failed("no signal pins in the LEF")
+        if "ANTENNADIFFAREA" in body:
+            diffusions[direction] = diffusions.get(direction, 0) + 1
+    if not inputs or not outputs or not gates:
+        raise Failed("no signal pins or no gate areas in the LEF")
     return inputs, outputs, len(gates), min(gates), max(gates), diffusions
 
 
@@ -196,7 +198,8 @@ def main():
     inputs, outputs, gated, low, high, diffusions = antenna(views)
     lines.append("## Antenna areas of the LEF's signal pins")
     lines.append(f"inputs {inputs} outputs {outputs} inputs with a gate area {gated} "
-                 f"({low:.3f} to {high:.3f} um2) pins with a diffusion area {diffusions}")
+                 f"({low:.3f} to {high:.3f} um2) with a diffusion area: inputs {diffusions.get('INPUT', 0)} "
+                 f"outputs {diffusions.get('OUTPUT', 0)}")
 
     lines.append("## Scan chains")
     for (chain, clock), count in sorted(chains(views).items()):
