@@ -116,8 +116,8 @@ $(ECO)/done: $(ECO)/inputs.sha256 | $(CLOCK_ECO2)/done
 # before: the nominal extraction of the first round reads the slow corner
 # optimistic, since sign-off adds via resistance and maximum RC. In R8 the
 # second round left one endpoint 0.010 ns short. In R13 the third round left
-# five endpoints up to 0.061 ns short on sign-off's extraction, since the nets
-# whose pins it swapped are timed on estimates until they are routed again; a
+# five endpoints up to 0.061 ns short on sign-off's extraction, where its
+# repair had read +0.201 ns before the nets it touched were routed again; a
 # fourth round on that extraction met setup (+0.008 ns) in a trial on R13's
 # database.
 ECO2 := $(BUILD)/eco2
