@@ -190,6 +190,17 @@ placement estimates, so hold there means little.
      - 0 (router); deck: not run
      - 1,598,209 at the floorplan (cells 885,082, SRAMs 713,127)
      - 782c404
+   * - R13
+     - ``make views`` from a clean checkout, then ``make signoff
+       SIGNOFF_FLAGS=--record`` in it after the views were committed:
+       SIGNOFF FAIL (slack) and clock skew 0.365 ns
+     - -0.061
+     - -0.161
+     - +0.032
+     - 0
+     - 0 (router); deck: none (density not run)
+     - about 1,830,000 (cells about 1,116,800 at sign-off, SRAMs 713,127)
+     - 4dd716b, views 8b32576
 
 Records
 -------
@@ -225,6 +236,8 @@ Records
   with the antenna areas on the abstract, on a new machine.
 * ``r12_mended_rtl.rst``: R12, the mended RTL on the fixed outline, built
   stage by stage through the ECO rounds and the views; no sign-off run.
+* ``r13_clean_views.rst``: R13, the mended RTL from a clean checkout, which
+  repeated R12 and failed sign-off on setup and our check on clock skew.
 
 ``signoff.csv`` holds the figures that R11 recorded. Sign-off's ``record``
 check compares later runs with it.

@@ -1,6 +1,6 @@
 # Katabatic-CIR
 
-**Not signed off at this commit.** The RTL was mended after the last sign-off: a packet whose last symbol lacks `smp_last` now ends at that symbol's 127th beat, and the ring node keeps its status snapshot whole through a read frame and through a compute reset. The floorplan now takes the delivered outline as fixed values. Run R12 built the new layout stage by stage in a development build, through the ECO rounds and the views (run record R12), but its build folder was lost before its views were committed, and no `make signoff` has been made on this RTL. The last sign-off, run R11, is of the RTL before these mends (commit 7dd227c). Release 1.0 (tag `v1.0`, run R9) is the last release.
+**Not signed off at this commit.** The RTL was mended after the last sign-off: a packet whose last symbol lacks `smp_last` now ends at that symbol's 127th beat, and the ring node keeps its status snapshot whole through a read frame and through a compute reset. The floorplan now takes the delivered outline as fixed values. Run R13 built this RTL from a clean checkout and failed: sign-off read setup -0.061 ns at slow, and our own check read 0.365 ns of clock skew against 0.30 ns (run record R13). The flow now runs a second pass of the clock ECO and a fourth ECO round, and no sign-off run has been made with them. The last sign-off, run R11, is of the RTL before these mends (commit 7dd227c). Release 1.0 (tag `v1.0`, run R9) is the last release.
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
@@ -41,7 +41,7 @@ Closed in 1.0: the operand file from the library's multiplexers beside the butte
 
 Open:
 
-- The mended RTL (the last symbol without `smp_last`, the whole status snapshot through a read frame and a compute reset) and the fixed outline have no sign-off run: R12 reached the views in a development build only, and the committed views are R11's.
+- The mended RTL (the last symbol without `smp_last`, the whole status snapshot through a read frame and a compute reset) on the fixed outline is not signed off. R13 failed on setup (-0.061 ns, five endpoints) and on our clock skew target (0.365 ns); every other sign-off check and our other checks passed on it, DRC and LVS included. The committed views are R13's.
 - In R11, clock skew is met with 21 ps to spare. The clock ECO delays early flip-flops against the latest; the late end, the free tree's west branch under a buffer placed 120 to 210 um above its loads, is not moved (skew record, attempt 5).
 - In R11, setup is met with 31 ps to spare at slow and hold with 34 ps at fast. The ECO rounds judge their own result on a nominal extraction, which reads about 0.3 ns better than sign-off's at slow, so convergence takes all three rounds.
 - DRC ran without the kit's density rules, since the block draws no metal fill; the chip top fills.
