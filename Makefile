@@ -45,6 +45,17 @@ else \
 fi
 endef
 
+# The same, skipped where the stage folder holds the file "met"
+define run_unless_met
+@if [ -f $(@D)/met ]; then echo "$(@D): $(2) skipped"; else \
+echo "$(@D): running"; start=$$(date +%s); \
+if $(1) > $(@D)/$(2).log 2>&1; then \
+  echo "$(@D): done in $$(( $$(date +%s) - start )) s"; \
+else \
+  tail -n 30 $(@D)/$(2).log; echo "$(@D): failed, see $(@D)/$(2).log"; exit 1; \
+fi; fi
+endef
+
 # Synthesis
 SYNTH := $(BUILD)/synth
 synth: $(SYNTH)/$(TOP).v

@@ -130,12 +130,25 @@ eco4: $(ECO4)/done
 $(ECO2)/done: $(ECO)/done
 $(ECO3)/done: $(ECO2)/done
 $(ECO4)/done: $(ECO3)/done
+#
+# Each of these rounds first runs sign-off's extraction with its slack and
+# electrical checks. Where both pass, the round repairs nothing and leaves the
+# database as it is: a round pushes every path towards the ECO's 0.2 ns margin,
+# and the reroute after it can leave a path worse than before (R13's third
+# round went from -0.026 to -0.061 ns). A failed extraction stops the build.
 $(ECO2)/done $(ECO3)/done $(ECO4)/done:
 	@rm -rf $(@D); mkdir -p $(@D)
-	$(call run,signoff run signoff/$(TOP).toml --only parasitics --out $(@D)/signoff,parasitics)
-	$(call run,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
-	$(call run,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
-	$(call run,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
+	@echo "$(@D): sign-off's extraction, slack and electrical checks"; \
+	if signoff run signoff/$(TOP).toml --only parasitics,slack,electrical --out $(@D)/signoff > $(@D)/parasitics.log 2>&1; then \
+	  touch $(@D)/met; echo "$(@D): sign-off's slack and electrical checks pass, so this round repairs nothing"; \
+	elif ! grep -q '^PASS  parasitics' $(@D)/parasitics.log; then \
+	  tail -n 30 $(@D)/parasitics.log; echo "$(@D): extraction failed, see $(@D)/parasitics.log"; exit 1; \
+	else \
+	  grep '^FAIL\|^ *fail' $(@D)/parasitics.log; \
+	fi
+	$(call run_unless_met,STAGE_OUT=$(@D) FINAL_OUT=$(FINAL) ECO_STEP=repair ECO_PARASITICS=$(@D)/signoff/parasitics SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run_unless_met,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(FINAL)/$(TOP).def -rd lefs=$(FINAL)/$(TOP).lefs -rd out=$(FINAL)/$(TOP).gds,stream)
+	$(call run_unless_met,$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$(FINAL)/$(TOP).gds -rd image=$(FINAL)/$(TOP).png,picture)
 	@touch $@
 
 # Views for chip integration
