@@ -242,10 +242,13 @@ Each is kept here with the case that shows it.
        on sign-off's extraction of the routed database, ahead of the timing
        ECO rounds, now buffers the flops that lie below a 0.26 ns window hung
        from the latest, and moves a slow clock pin to the nearest leaf of its
-       own gate, which brought R10 to 0.279 ns
+       own gate, which brought R10 to 0.279 ns. On the mended RTL the tree
+       came out 0.42 ns wide before that ECO and R13 read 0.365 ns, so the ECO
+       now runs a second pass on a new extraction, which brought R14 to
+       0.292 ns
      - run record of the skew attempts; ``scripts/check_targets.tcl`` on the
        final database with sign-off's extraction (R8 0.433 ns, R9 0.403 ns,
-       R10 0.279 ns)
+       R10 0.279 ns, R13 0.365 ns, R14 0.292 ns)
    * - RV-6
      - The thinnest setup path at sign-off ran from ``cir_tready`` into the
        enable of the accumulator prefetch's clock gate (+0.092 ns in R6). The

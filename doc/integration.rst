@@ -5,14 +5,12 @@ These notes are for the chip top, which places two copies of the block, one
 per receive chain, from one database. The ports and their behaviour are in the
 interface document (Katabatic-CIR interface), and the floorplan in the
 specification (Katabatic-CIR specification, Floorplan). Every measured figure
-here was measured on the final database of run R10 (run record R10). Run
-R11, one ``make signoff`` from a clean checkout of a later commit whose only
-change to the build is the LEF's antenna areas (run record R11), repeated it:
-the same ECO round figures and final timing, and Liberty models equal to the
-byte. These runs are of the RTL before the mends of the last symbol without
-``smp_last`` and of the status snapshot, which add 66 flip-flops on
-``ring_clk``; the mended RTL has no signed-off final database yet, and the
-figures change with its run. The sign-off status is in the README.
+here was measured on the final database of run R14 (run record R14), the
+mended RTL on the fixed outline, unless it names another run; earlier runs
+named here (R8 to R10) are of the RTL before the mends, and R13 of the mended
+RTL before the clock ECO's second pass. The figures that
+``scripts/integration_figures.py`` prints are committed beside the run record
+(``runs/r14_integration_figures.txt``). The sign-off status is in the README.
 
 Hand-off views
 --------------
@@ -42,7 +40,7 @@ to each signal pin, on the pin's layer: ``ANTENNAGATEAREA`` (oxide model 1) is
 the sum of the gate areas that the pin's net reaches inside the block, and
 ``ANTENNADIFFAREA`` the sum of the drivers' and diodes' diffusion areas, both
 read from the cells' LEF. All 155 input pins have a gate area (0.109 to
-2.902 um\ :sup:`2`); the 85 output pins and the 30 input pins with an antenna diode
+2.902 um\ :sup:`2`); the 85 output pins and the 40 input pins with an antenna diode
 have a diffusion area. No partial metal area is given: the block's own antenna
 check covers the wires inside it, and the top's check counts only its own metal
 above the pin. The top's antenna check has not been run on these values.
@@ -95,32 +93,35 @@ east           0
 Clocks
 ------
 
-The figures of this section were measured on R10's final database. We
-measured the insertion delays in OpenROAD, with
+The figures of this section were measured on R14's final database
+(``scripts/integration_figures.py``). We measured the insertion delays in
+OpenROAD, with
 sign-off's SPEF of one corner in each session, both clocks propagated,
 ``scan_en`` and ``test_mode`` at 0, the constraints' ``sg13g2_buf_4`` driving
 the clock ports and no OCV derate. The figures are rise arrivals at the clock
-pins of the flip-flops (7,031 on ``clk``, 472 on ``ring_clk``), the SRAMs
-aside, and the means agree with sign-off's.
+pins of the flip-flops (7,030 on ``clk``, 538 on ``ring_clk``), the SRAMs
+aside. They were not compared with sign-off's own clock figures.
 
 ======================  =========  =============  ===========
 Clock, corner           Mean (ns)  Earliest (ns)  Latest (ns)
 ======================  =========  =============  ===========
-``clk``, slow           2.998      2.899          3.165
-``clk``, typical        1.923      1.846          2.037
-``clk``, fast           1.313      1.241          1.406
-``ring_clk``, slow      1.214      1.154          1.258
-``ring_clk``, typical   0.770      0.732          0.795
-``ring_clk``, fast      0.515      0.490          0.531
+``clk``, slow           2.709      2.641          2.919
+``clk``, typical        1.748      1.690          1.911
+``clk``, fast           1.207      1.161          1.331
+``ring_clk``, slow      1.280      1.214          1.394
+``ring_clk``, typical   0.809      0.768          0.880
+``ring_clk``, fast      0.540      0.513          0.587
 ======================  =========  =============  ===========
 
 With an ideal edge at the pin instead of the driver, each figure was 0.22 to
 0.25 ns smaller at slow, 0.13 ns at typical and 0.07 ns at fast in R8, and the
-5% late derate adds about 5%. The spread of ``clk`` at slow, 0.266 ns here and
-0.279 ns with the derate in our own check, is within the specification's
-0.30 ns (design review RV-5; R9 read 0.403 ns). The clock ECO that balanced it
-after routing delayed 388 early flip-flops by one buffer each, so the mean
-moved 2 ps.
+5% late derate adds about 5%. The spread of ``clk`` at slow, 0.278 ns here and
+0.292 ns with the derate in our own check, is within the specification's
+0.30 ns (design review RV-5; R13 read 0.365 ns and R9 0.403 ns). The clock
+ECO that balanced it after routing runs in two passes: the first gave one
+buffer to 669 groups of early flip-flops (4,698 flip-flops), and the second,
+on a new extraction, one more buffer to 169 groups (1,090) that were still
+early. The mean at slow moved from 2.627 ns before the ECO to 2.709 ns.
 
 Every port budget counts from the mean register clock arrival of its clock
 inside the block, not from the clock pin (``constraints/func.sdc``; the view
@@ -137,39 +138,38 @@ minimum budget is 0, so an input keeps its hold while the top's launching
 register is clocked before the block's mean arrival by no more than its own
 clock-to-output and wire delay plus the hold slack below. The constraints
 drive inputs with ``sg13g2_buf_4`` and load outputs with 10 fF (``smp_ready``),
-30 fF (CIR stream and ``irq``) or 20 fF. The worst port slacks on R10's final
+30 fF (CIR stream and ``irq``) or 20 fF. The worst port slacks on R14's final
 database, with sign-off's SPEF of one corner in each session and the view
 SDC, are:
 
 ==========================  ==================  =================
 Ports                       Setup at slow (ns)  Hold at fast (ns)
 ==========================  ==================  =================
-sample inputs               +1.903              +0.064
-``smp_ready``               +2.769              +0.376
-``cir_tready``              +0.228              +0.079
-CIR outputs and ``irq``     +2.027              +0.242
-``ring_in_*``               +21.902             +0.092
-``ring_out_*``              +25.412             +0.221
+sample inputs               +2.023              +0.030
+``smp_ready``               +2.633              +0.394
+``cir_tready``              +0.339              +0.155
+CIR outputs and ``irq``     +2.004              +0.238
+``ring_in_*``               +22.167             +0.079
+``ring_out_*``              +25.247             +0.215
 ==========================  ==================  =================
 
-The thinnest hold at the ports is at the sample inputs, ``smp_data[69]``
-(R9: ``smp_data[72]`` with +0.009 ns): the front end's data must not change
+The thinnest hold at the ports is at the sample inputs, ``smp_data[74]``
+(R10: ``smp_data[69]`` with +0.064 ns): the front end's data must not change
 earlier after its clock edge than these budgets assume. ``cir_tready`` reaches
 only the stream's port register and its flags, next to the north pins,
-through at most five logic cells (design review RV-6), with 0.228 ns to spare
-at slow beyond its 3.6 ns budget (R9: 0.330 ns; R8: 0.221 ns into a
-clock-gate enable). Its worst path in R10 ends at ``port_beat[29]`` through
-buffers that the ECO rounds sized differently from R9's.
+through at most five logic cells (design review RV-6), with 0.339 ns to spare
+at slow beyond its 3.6 ns budget (R10: 0.228 ns; R9: 0.330 ns; R8: 0.221 ns
+into a clock-gate enable). Its worst path in R14 ends at ``port_beat[8]``.
 
 Inside, the SRAM clock pins leave the flip-flop tree and run ahead of it, so
 that the macros' input hold is met without delay cells (specification,
 Memories). The specification asks for at least 0.8 ns at slow and 0.35 ns at
 fast, and the tree stage aims at 0.85 ns and 0.37 ns (``sram_advance`` in
 ``flow/backend_settings.tcl``). A second delay cell above the flop tree takes
-it further: on sign-off's extraction of R10 the latest SRAM clock pins (bank3
-and code1, at the east end of the spine) run 1.147 ns ahead of the mean
-flip-flop at slow and 0.524 ns at fast, and the earliest (code0 and bank0)
-2.365 ns and 1.073 ns. None of this is seen at the ports.
+it further: on sign-off's extraction of R14, without derates, the latest SRAM
+clock pins (bank3 and code1, at the east end of the spine) run 0.985 ns ahead
+of the mean flip-flop at slow and 0.452 ns at fast, and the earliest (code0
+and bank0) 2.212 ns and 1.002 ns. None of this is seen at the ports.
 
 Resets
 ------
@@ -197,22 +197,22 @@ other's ``ring_in_*``, and ``ring_clk`` (20 MHz) goes to both. Both answer
 ``ID`` 0xC1, so software tells them apart by hop count alone. Which copy comes
 first, and what precedes and follows them on the ring, is not decided.
 
-The hop between the copies is timed at the top. In R10's Liberty models at
-slow, ``ring_out_*`` switch at most 1.768 ns after ``ring_clk`` into 23.4 fF,
-and ``ring_in_*`` need at most 3.193 ns of setup, which leaves about 45 ns of
+The hop between the copies is timed at the top. In R14's Liberty models at
+slow, ``ring_out_*`` switch at most 1.988 ns after ``ring_clk`` into 23.4 fF,
+and ``ring_in_*`` need at most 2.915 ns of setup, which leaves about 45 ns of
 the period for the wire and the skew of ``ring_clk`` between the copies. At
-fast, ``ring_out_*`` switch at least 0.618 ns after ``ring_clk`` and
-``ring_in_*`` need at most 0.278 ns of hold, so the hop keeps hold only while
-the receiving copy's ``ring_clk`` pin is no more than about 0.34 ns, plus the
-wire delay, later than the sending copy's.
+fast, ``ring_out_*`` switch at least 0.665 ns after ``ring_clk`` into 23.4 fF
+and ``ring_in_*`` need at most 0.298 ns of hold, so the hop keeps hold only
+while the receiving copy's ``ring_clk`` pin is no more than about 0.37 ns,
+plus the wire delay, later than the sending copy's.
 
 Scan
 ----
 
 Every flip-flop is a scan flip-flop, in eight chains, and ``scan_in[c]`` shifts
 through chain ``c`` to ``scan_out[c]``. Chains 0 to 6 shift on ``clk`` with
-1,004 or 1,005 flip-flops each, and chain 7 shifts on ``ring_clk`` with 472,
-7,503 in all (R10). No chain mixes the clocks. In shift mode
+1,004 or 1,005 flip-flops each, and chain 7 shifts on ``ring_clk`` with 538,
+7,568 in all (R14). No chain mixes the clocks. In shift mode
 ``scan_en`` and ``test_mode`` are both high and both clocks run at 25 MHz. The
 clock gates are held open, and the reset pins reach the flip-flops directly, so
 both resets stay high while a chain shifts. The shift constraints give the
@@ -221,7 +221,7 @@ tester 10 ns at every port.
 Each chain's order is in ``katabatic_cir_chains.txt`` among the views.
 Two copies give the top 16 chains, 14 on ``clk`` and 2 on ``ring_clk``, and
 whether it joins them or takes each to pins is not decided. Only shift is
-constrained and simulated, with no capture mode and no test patterns. In R10
+constrained and simulated, with no capture mode and no test patterns. In R14
 the shift simulation passed through all eight chains of the scan stage's
 database, and shift timing passed sign-off at all three corners.
 
@@ -238,20 +238,20 @@ and east sides, 5 um wide. The Metal5 ring lies under the obstruction and is
 not a pin.
 
 The top brings its TopMetal2 grid across the straps and connects to them with
-TopVia2 where they cross. Its pitch and width are not decided. In R10,
-sign-off's static analysis gives a worst drop of 2.92 mV (0.243%) on ``VSS`` and
-2.80 mV (0.233%) on ``VDD`` at 1.2 V. It uses the workload run's power at
-typical, 99.6 mW for one copy, and holds every TopMetal1 pin ideally at the
+TopVia2 where they cross. Its pitch and width are not decided. In R14,
+sign-off's static analysis gives a worst drop of 2.33 mV (0.19%) on ``VSS`` and
+2.92 mV (0.24%) on ``VDD`` at 1.2 V. It uses the workload run's power at
+typical, 107.1 mW for one copy, and holds every TopMetal1 pin ideally at the
 supply. The drops of the block and the top add, and the budget is 3% a rail, so
-the top's grid may drop at most 2.75% (33 mV) from its supply to each copy's
+the top's grid may drop at most 2.76% (33 mV) from its supply to each copy's
 straps under that load.
 
 Metal fill and density
 ----------------------
 
 The GDS carries no metal fill, and the kit's density rules were not run on the
-block. Sign-off ran 590 rules of the kit's decks on R10 without a marker, density
-aside and with the SRAMs as black boxes. The top fills the chip, the area over
+block. Sign-off ran the kit's decks on R14 without a marker in any of their
+nine rule sets, density aside and with the SRAMs as black boxes. The top fills the chip, the area over
 the block included, and runs the density rules there. Our extraction has no
 fill in it, so the effect of fill on the block's timing is not checked.
 
@@ -272,13 +272,13 @@ covers the registers round the macros but not the arrays.
 What the figures rest on, and what was not checked
 --------------------------------------------------
 
-* The Liberty models are abstracts, written from R10's final database and
+* The Liberty models are abstracts, written from R14's final database and
   sign-off's SPEF, one corner a session, from constraints without drivers and
   loads. ``make views`` holds each to the flat timing of the routed block at
   its corner, port by port, with zero input transition and the design's
   output loads, and fails on a difference of more than 10 ps in any port's
-  worst setup or hold slack. In R10 the largest difference was +0.003 ns at
-  each corner, at ``scan_out[2]``. The ring hop figures come from these
+  worst setup or hold slack. In R14 the largest difference was +0.004 ns at
+  slow and typical and +0.003 ns at fast, at ``scan_out[3]``. The ring hop figures come from these
   models. R8's models, written with the loads in place, counted each output's
   load twice (up to 0.143 ns at slow), which this comparison found.
 * The models hold one setup and one hold value for each input, whatever its

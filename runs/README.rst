@@ -201,6 +201,17 @@ placement estimates, so hold there means little.
      - 0 (router); deck: none (density not run)
      - about 1,830,000 (cells about 1,116,800 at sign-off, SRAMs 713,127)
      - 4dd716b, views 8b32576
+   * - R14
+     - two clock ECO passes and gated ECO rounds on R13's routed database in a
+       development build, then ``make signoff SIGNOFF_FLAGS=--record``:
+       SIGNOFF PASS, every own check passing
+     - +0.048
+     - 0
+     - +0.027
+     - 0
+     - 0 (router); deck: none (density not run)
+     - about 1,833,900 (cells about 1,120,700 at sign-off, SRAMs 713,127)
+     - 1a33d71
 
 Records
 -------
@@ -238,6 +249,9 @@ Records
   stage by stage through the ECO rounds and the views; no sign-off run.
 * ``r13_clean_views.rst``: R13, the mended RTL from a clean checkout, which
   repeated R12 and failed sign-off on setup and our check on clock skew.
+* ``r14_second_clock_pass.rst``: R14, the second clock ECO pass and ECO
+  rounds gated on sign-off's own checks, in a development build; SIGNOFF PASS
+  with every own check passing, but not from a clean checkout.
 
-``signoff.csv`` holds the figures that R11 recorded. Sign-off's ``record``
+``signoff.csv`` holds the figures that R14 recorded. Sign-off's ``record``
 check compares later runs with it.

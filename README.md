@@ -1,49 +1,49 @@
 # Katabatic-CIR
 
-**Not signed off at this commit.** The RTL was mended after the last sign-off: a packet whose last symbol lacks `smp_last` now ends at that symbol's 127th beat, and the ring node keeps its status snapshot whole through a read frame and through a compute reset. The floorplan now takes the delivered outline as fixed values. Run R13 built this RTL from a clean checkout and failed: sign-off read setup -0.061 ns at slow, and our own check read 0.365 ns of clock skew against 0.30 ns (run record R13). The flow now runs a second pass of the clock ECO and a fourth ECO round, and no sign-off run has been made with them. The last sign-off, run R11, is of the RTL before these mends (commit 7dd227c). Release 1.0 (tag `v1.0`, run R9) is the last release.
+**SIGNOFF PASS in a development build (run R14); not yet signed off by one clean run.** The RTL was mended after the last sign-off: a packet whose last symbol lacks `smp_last` now ends at that symbol's 127th beat, and the ring node keeps its status snapshot whole through a read frame and through a compute reset. The floorplan takes the delivered outline as fixed values. Run R13 built this RTL from a clean checkout and failed on setup (-0.061 ns) and on our clock skew target (0.365 ns). The flow now runs a second pass of the clock ECO, and its ECO rounds on sign-off's extraction repair only where sign-off's slack or electrical check fails. Run R14 took R13's routed database through the changed stages in a development build, and `make signoff SIGNOFF_FLAGS=--record` at 1a33d71 on that build ended in SIGNOFF PASS (30 checks passed), with every one of our own checks passing (run record R14). One `make signoff` from a clean checkout of this commit has not been made, so by the definition below the block is not signed off. The last clean sign-off, run R11, is of the RTL before the mends (commit 7dd227c). Release 1.0 (tag `v1.0`, run R9) is the last release.
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
-![Routed layout, run R11, the RTL before the mends](runs/r11_routed.png)
+![Routed layout, run R14](runs/r14_routed.png)
 
-Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing. Run R11 (run record R11) was that, for the RTL of 7dd227c: a clean clone of b81c83e, an empty build folder, 8 threads, and one `make signoff SIGNOFF_FLAGS=--record`, which built everything from the RTL through the GDS, the clock ECO, three ECO rounds and the views, and ran the whole sign-off and our own checks. On this RTL the views must first be built and committed (`make views`, then `make commit-views`), since sign-off holds the committed views to the ones its run builds; the sign-off run after that should carry `--record`, since the netlist changed.
+Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing. Run R11 (run record R11) was that, for the RTL before the mends. R14 falls short of it in two ways: its stages up to routing were copied from R13's clean build (their stamps hash the same inputs, so `make` reused them), and its views were committed after `make views`, so `make signoff` ran on a build made before that commit. Sign-off holds the committed views to the ones its run builds, so a new layout needs `make views` and `make commit-views` first; the clean run of the resulting commit, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone on an empty build folder (about 3 h 15 min on this machine), is the next step. Every ECO script in the tree runs in this flow.
 
 ## Targets and results
 
-The R11 column comes from run R11 (run record R11), one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of b81c83e, on the RTL before the mends, unless the cell names another run. The other column is this commit's RTL, from R12's development build (run record R12) or from the runs it names.
+Every figure comes from run R14 (run record R14): the sign-off run and our own checks of `make signoff` at 1a33d71 on its development build, unless the row names another run.
 
-| Target | Specification | R11 (signed off, RTL of 7dd227c) | This commit (not signed off) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels and faults not applicable; `record` not applicable in a recording run) | not run |
-| Sign-off at the release bars | SIGNOFF PASS | not run on R11; R10's trial on the same final timing passed every check but `record`, which compared with R9's figures (R10 trial) | not run |
-| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533, the worst symbol of the workload run (R11 bench `workload`) | 6,533, bench `workload` on this RTL |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.031 ns on sign-off's extraction (butterfly0 peak tracking), after the clock ECO and three ECO rounds | after three ECO rounds +0.199 ns on the ECO's nominal extraction; -0.026 ns on sign-off's extraction before the third round, and not measured on it after (R12) |
-| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.034 ns at fast (the loader's `beat_data[28]` into a sequencer scan input) | +0.030 ns at fast on the nominal extraction after the third round, +0.030 ns on sign-off's before it (R12) |
-| Clock skew at the flip-flops (our own) | at most 0.30 ns at slow | met, 0.279 ns on sign-off's extraction, 3.044 to 3.323 ns (sign-off's own figure 0.266 ns, not a bar); R9 0.403 ns (R11, `scripts/check_targets.tcl`) | not measured |
-| Clock slew | at most 150 ps at typical | 121 ps (`delay[6]`, behind a clock ECO buffer) | not measured |
-| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.20 ns at slow in our check (derated) and 0.52 ns at fast, on sign-off's extraction | not measured |
-| Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.228 ns at slow beyond the 3.6 ns budget (R9 +0.330 ns); port register skew 0.166 ns against 0.5 | 52 port registers and flags, on the placed database in CI of 4dd716b; not measured on a routed one |
-| Outline | 4:1 at 53% starting utilization, goal at most 3,207,100 um2 | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2) at 53.00% | the same die, fixed; 53.12% starting utilization (R12) |
-| Size | about 43,000 cells (locked ceiling 64,000) | 43,119 logic cells, 53,094 with the mapping's buffers, 7,503 flip-flops | 53,137 cells after synthesis, 7,568 flip-flops (R12) |
-| Operand file | library scan flip-flops and multiplexers, beside the butterflies | 6,025 cells, 183,792 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.145 ns at slow, +5.225 ns at fast, hold +0.309 ns at fast, on sign-off's extraction; centroid 226 um from butterfly0 | not measured |
-| Power | reported, workload run at typical | 99.6 mW | not measured |
-| Static IR drop | 3% per rail | 0.243% (2.92 mV) on VSS, 0.233% on VDD | not measured |
-| DRC, LVS | clean | clean: 590 rules of the kit's decks without a marker (density rules not run, no fill drawn), LVS without a fault | not run; router without violations (R12) |
-| Scan | full scan, eight chains | 7,503 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 472 on ring_clk), shift simulation passes | 7,568 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 538 on ring_clk), shift simulation passes (R12) |
-| Function | bench on RTL and netlists, bit-exact with the model | bench 16 of 16 items, gate-level 24 of 24 on the synthesized and final netlists, equivalence and the RTL check pass | bench 16 of 16 items with the tests of the mends; gate-level 24 of 24 on R12's synthesized and routed netlists (before the ECO rounds); equivalence and the RTL check not run |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 (CI of 4dd716b) |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | 99.3% of lines, 98.4% of branches (CI of 4dd716b) |
-| Hand-off views | models agree with the flat block | within +0.003 ns of the flat block's port slacks at every corner (tolerance 10 ps); committed LEF and models equal the run's | within 10 ps of the flat block at every corner (largest +0.004 ns at slow, `scan_out[3]`) (R12); `views/` still holds R11's |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels and faults not applicable; `record` not applicable in a recording run), on a development build | R14 sign-off |
+| Sign-off at the release bars | SIGNOFF PASS | not run | |
+| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | R14 bench `workload` |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.048 ns on sign-off's extraction (butterfly0 peak tracking, `out0[5]` into `out_peak[5]`), after two clock ECO passes and three ECO rounds | R14 sign-off |
+| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.027 ns at fast (`scan_in[6]` into bank0's `write_data_pin[2]`) | R14 sign-off |
+| Clock skew at the flip-flops (our own) | at most 0.30 ns at slow | met, 0.292 ns on sign-off's extraction, 2.773 to 3.065 ns; R13 0.365 ns, R11 0.279 ns | R14, `scripts/check_targets.tcl` |
+| Clock slew | at most 150 ps at typical | sign-off's clocks check passed (16 of 16 items); its worst clock slew was not read out for this run | R14 sign-off |
+| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.03 ns at slow in our check (derated), and 0.45 ns at fast without derate, on sign-off's extraction (bank3 and code1, the latest) | R14 |
+| Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.339 ns at slow beyond the 3.6 ns budget (R11 +0.228 ns) | R14 |
+| Outline | 4:1 at 53% starting utilization, goal at most 3,207,100 um2 | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2), fixed; 53.12% at the floorplan, 53.18% on the placed database | R14 (stages of R13) |
+| Size | about 43,000 cells (locked ceiling 64,000) | 53,156 cells after synthesis (sign-off's count; R11 53,094), 7,568 flip-flops; cell area 1,120,730 um2 after the flow | R14 sign-off |
+| Operand file | library scan flip-flops and multiplexers, beside the butterflies | 5,777 cells, 181,070 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.787 ns at slow, +5.368 ns at fast, hold +0.384 ns at fast, on sign-off's extraction; centroid 284 um from butterfly1 and 682 um from butterfly0 (R11: 226 um from butterfly0) | R14 |
+| Power | reported, workload run at typical | 107.1 mW (R11 99.6 mW) | R14 sign-off |
+| Static IR drop | 3% per rail | 0.24% (2.92 mV) on VDD, 0.19% (2.33 mV) on VSS | R14 sign-off |
+| DRC, LVS | clean | clean: the kit's decks without a marker in any of their nine rule sets (density rules not run, no fill drawn), LVS without a fault | R14 sign-off |
+| Scan | full scan, eight chains | 7,568 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 538 on ring_clk), shift simulation passes (4,052 cycles) | R14 |
+| Function | bench on RTL and netlists, bit-exact with the model | bench 16 of 16 items (with the tests of the mends), gate-level 24 of 24 on the synthesized and final netlists, equivalence and the RTL check pass | R14 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | R14 sign-off |
+| Coverage | 90% of lines and branches | sign-off's coverage check passed (3 of 3 items); 99.3% of lines and 98.4% of branches in CI of 4dd716b, the same RTL and bench | R14 sign-off, CI |
+| Hand-off views | models agree with the flat block | within +0.004 ns of the flat block's port slacks at every corner (tolerance 10 ps); committed LEF and models equal the run's | R14 |
 
 ## Closed and open
 
-Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: one `make signoff` from a clean checkout ending in SIGNOFF PASS with every own check passing, and antenna areas on the abstract's pins.
+Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: one `make signoff` from a clean checkout ending in SIGNOFF PASS with every own check passing, and antenna areas on the abstract's pins. Since R11: the last symbol without `smp_last`, whole status snapshots through read frames and compute resets, and the fixed outline, each with a bench test that failed on the RTL before.
 
 Open:
 
-- The mended RTL (the last symbol without `smp_last`, the whole status snapshot through a read frame and a compute reset) on the fixed outline is not signed off. R13 failed on setup (-0.061 ns, five endpoints) and on our clock skew target (0.365 ns); every other sign-off check and our other checks passed on it, DRC and LVS included. The committed views are R13's.
-- In R11, clock skew is met with 21 ps to spare. The clock ECO delays early flip-flops against the latest; the late end, the free tree's west branch under a buffer placed 120 to 210 um above its loads, is not moved (skew record, attempt 5).
-- In R11, setup is met with 31 ps to spare at slow and hold with 34 ps at fast. The ECO rounds judge their own result on a nominal extraction, which reads about 0.3 ns better than sign-off's at slow, so convergence takes all three rounds.
+- One `make signoff` from a clean checkout of a commit that holds R14's views has not been made (R14 is a development build; see above).
+- Clock skew is met with 8 ps to spare (0.292 ns). Two clock ECO passes lift early groups of flip-flops towards the latest; the tree before the ECO is 0.42 ns wide (R13), and the ECO does not move the late end.
+- Setup is met with 48 ps to spare at slow and hold with 27 ps at fast. The ECO rounds judge their repairs before the touched nets are routed again; R13's third round read +0.201 ns there and ended at -0.061 ns on sign-off's extraction.
 - DRC ran without the kit's density rules, since the block draws no metal fill; the chip top fills.
 - The Liberty models carry single setup and hold values and no OCV derate on those arcs (integration notes).
 
@@ -65,8 +65,8 @@ The test command is `make ci`. It checks the model and its vectors, runs the fou
 | `make place` | synthesis, floorplan and placement, a checkpoint per stage under `build/` |
 | `make check` | floorplan, scan and port register targets on the placed database, where the operand file and butterflies lie, and a picture of them |
 | `make early` | `signoff run --early` on the placed database |
-| `make views` | everything from a clean checkout to the GDS with the clock ECO and three ECO rounds, then the hand-off views and their checks |
-| `make signoff` | `make views`, then the whole sign-off run and our own checks (6 h 24 min in R11 at 8 threads, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies the release bars |
+| `make views` | everything from a clean checkout to the GDS with two clock ECO passes and up to four ECO rounds, then the hand-off views and their checks |
+| `make signoff` | `make views`, then the whole sign-off run and our own checks (6 h 24 min in R11 at 8 threads on a slower machine, about 3 h 15 min in R13, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies the release bars |
 | `make commit-views` | copies the built LEF and Liberty models into `views/` |
 
 Our own checks cover what sign-off does not measure: `scripts/scan_shift.py` (a shift through every chain), `scripts/fourstate_reset.sh` (no control output unknown after reset, in Icarus), `scripts/opfile_report.tcl` (every cell of the operand file by class, and its read paths at both corners on sign-off's extraction), `scripts/opfile_placement.tcl` (where the operand file and the butterflies lie, and the read nets' length), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (outline, utilization, pin sides, scan, and on sign-off's extraction the clock skew and the SRAM clock advance), `scripts/check_port_register.tcl` (`cir_tready` reaches only the port register and its flags), and `scripts/check_views.tcl` and `scripts/compare_views.tcl` (the views).
