@@ -23,7 +23,7 @@ Every figure comes from run R14 (run record R14): the sign-off run and our own c
 | Clock slew | at most 150 ps at typical | sign-off's clocks check passed (16 of 16 items); its worst clock slew was not read out for this run | R14 sign-off |
 | SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.03 ns at slow in our check (derated), and 0.45 ns at fast without derate, on sign-off's extraction (bank3 and code1, the latest) | R14 |
 | Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.339 ns at slow beyond the 3.6 ns budget (R11 +0.228 ns) | R14 |
-| Outline | 4:1 at 53% starting utilization, goal at most 3,207,100 um2 | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2), fixed; 53.12% at the floorplan, 53.18% on the placed database | R14 (stages of R13) |
+| Outline | 4:1 at 53% starting utilization, fixed at RTL freeze: 3,577.92 um by 895.86 um (die area 3,205,300 to 3,205,330 um2) | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2), fixed; 53.12% at the floorplan, 53.18% on the placed database | R14 (stages of R13) |
 | Size | about 43,000 cells (locked ceiling 64,000) | 53,156 cells after synthesis (sign-off's count; R11 53,094), 7,568 flip-flops; cell area 1,120,730 um2 after the flow | R14 sign-off |
 | Operand file | library scan flip-flops and multiplexers, beside the butterflies | 5,777 cells, 181,070 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.787 ns at slow, +5.368 ns at fast, hold +0.384 ns at fast, on sign-off's extraction; centroid 284 um from butterfly1 and 682 um from butterfly0 (R11: 226 um from butterfly0) | R14 |
 | Power | reported, workload run at typical | 107.1 mW (R11 99.6 mW) | R14 sign-off |
