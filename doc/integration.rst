@@ -10,7 +10,9 @@ mended RTL on the fixed outline, unless it names another run; earlier runs
 named here (R8 to R10) are of the RTL before the mends, and R13 of the mended
 RTL before the clock ECO's second pass. The figures that
 ``scripts/integration_figures.py`` prints are committed beside the run record
-(``runs/r14_integration_figures.txt``). The sign-off status is in the README.
+(``runs/r14_integration_figures.txt``). Run R15, the clean sign-off run,
+rebuilt that final database byte for byte, and the script printed the same
+figures on it. The sign-off status is in the README.
 
 Hand-off views
 --------------

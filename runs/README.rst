@@ -212,6 +212,16 @@ placement estimates, so hold there means little.
      - 0 (router); deck: none (density not run)
      - about 1,833,900 (cells about 1,120,700 at sign-off, SRAMs 713,127)
      - 1a33d71
+   * - R15
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout:
+       SIGNOFF PASS, every own check passing, R14 repeated exactly
+     - +0.048
+     - 0
+     - +0.027
+     - 0
+     - 0 (router); deck: none (density not run)
+     - about 1,833,900 (cells about 1,120,700 at sign-off, SRAMs 713,127)
+     - 609d638 (views of 1a33d71)
 
 Records
 -------
@@ -252,6 +262,8 @@ Records
 * ``r14_second_clock_pass.rst``: R14, the second clock ECO pass and ECO
   rounds gated on sign-off's own checks, in a development build; SIGNOFF PASS
   with every own check passing, but not from a clean checkout.
+* ``r15_clean_signoff.rst``: R15, one ``make signoff`` from a clean checkout
+  of the mended RTL on the fixed outline, which repeated R14 and signed off.
 
-``signoff.csv`` holds the figures that R14 recorded. Sign-off's ``record``
+``signoff.csv`` holds the figures that R15 recorded, equal to R14's. Sign-off's ``record``
 check compares later runs with it.

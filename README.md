@@ -1,47 +1,46 @@
 # Katabatic-CIR
 
-**SIGNOFF PASS in a development build (run R14); not yet signed off by one clean run.** The RTL was mended after the last sign-off: a packet whose last symbol lacks `smp_last` now ends at that symbol's 127th beat, and the ring node keeps its status snapshot whole through a read frame and through a compute reset. The floorplan takes the delivered outline as fixed values. Run R13 built this RTL from a clean checkout and failed on setup (-0.061 ns) and on our clock skew target (0.365 ns). The flow now runs a second pass of the clock ECO, and its ECO rounds on sign-off's extraction repair only where sign-off's slack or electrical check fails. Run R14 took R13's routed database through the changed stages in a development build, and `make signoff SIGNOFF_FLAGS=--record` at 1a33d71 on that build ended in SIGNOFF PASS (30 checks passed), with every one of our own checks passing (run record R14). One `make signoff` from a clean checkout of this commit has not been made, so by the definition below the block is not signed off. The last clean sign-off, run R11, is of the RTL before the mends (commit 7dd227c). Release 1.0 (tag `v1.0`, run R9) is the last release.
+**Signed off (run R15).** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 609d638 ended in SIGNOFF PASS (30 checks passed) with every one of our own checks passing (run record R15). The RTL was mended after the previous sign-off (R11, commit 7dd227c): a packet whose last symbol lacks `smp_last` now ends at that symbol's 127th beat, and the ring node keeps its status snapshot whole through a read frame and through a compute reset. The floorplan takes the delivered outline as fixed values. Release 1.0 (tag `v1.0`, run R9) is the last release.
 
 Katabatic-CIR is the channel impulse response estimator of a UWB anchor chip, built as one flat hard macro on IHP SG13G2 at 140 MHz. For every folded preamble symbol from the front end (508 complex chips) it correlates with the packet's code by a memory-based radix-2 FFT, removes carrier and clock drift with a phase ramp, and adds the 508 lags into a CIR that leaves on a 64-bit AXI4-Stream. Eight SRAMs hold the working transform, the code spectrum and the CIR, and an 8-bit register ring configures it.
 
-![Routed layout, run R14](runs/r14_routed.png)
+![Routed layout, runs R14 and R15](runs/r14_routed.png)
 
-Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing. Run R11 (run record R11) was that, for the RTL before the mends. R14 falls short of it in two ways: its stages up to routing were copied from R13's clean build (their stamps hash the same inputs, so `make` reused them), and its views were committed after `make views`, so `make signoff` ran on a build made before that commit. Sign-off holds the committed views to the ones its run builds, so a new layout needs `make views` and `make commit-views` first; the clean run of the resulting commit, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone on an empty build folder (about 3 h 15 min on this machine), is the next step. Every ECO script in the tree runs in this flow.
+Signed off means one `make signoff` from a clean checkout of one commit that ends in SIGNOFF PASS with every one of our own checks passing. R15 is that run for the mended RTL: it rebuilt every stage from the RTL and repeated R14, a development build of the same flow, to the last figure. Sign-off holds the committed views to the ones its run builds, so a new layout needs `make views` and `make commit-views` first, and then a clean run of the resulting commit (about 3 h here). Every ECO script in the tree runs in this flow.
 
 ## Targets and results
 
-Every figure comes from run R14 (run record R14): the sign-off run and our own checks of `make signoff` at 1a33d71 on its development build, unless the row names another run.
+Every figure comes from run R15 (run record R15): the sign-off run and our own checks of `make signoff` from a clean checkout of 609d638, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels and faults not applicable; `record` not applicable in a recording run), on a development build | R14 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels and faults not applicable; `record` not applicable in a recording run), from a clean checkout | R15 sign-off |
 | Sign-off at the release bars | SIGNOFF PASS | not run | |
-| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | R14 bench `workload` |
-| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.048 ns on sign-off's extraction (butterfly0 peak tracking, `out0[5]` into `out_peak[5]`), after two clock ECO passes and three ECO rounds | R14 sign-off |
-| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.027 ns at fast (`scan_in[6]` into bank0's `write_data_pin[2]`) | R14 sign-off |
-| Clock skew at the flip-flops (our own) | at most 0.30 ns at slow | met, 0.292 ns on sign-off's extraction, 2.773 to 3.065 ns; R13 0.365 ns, R11 0.279 ns | R14, `scripts/check_targets.tcl` |
-| Clock slew | at most 150 ps at typical | sign-off's clocks check passed (16 of 16 items); its worst clock slew was not read out for this run | R14 sign-off |
-| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.03 ns at slow in our check (derated), and 0.45 ns at fast without derate, on sign-off's extraction (bank3 and code1, the latest) | R14 |
-| Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.339 ns at slow beyond the 3.6 ns budget (R11 +0.228 ns) | R14 |
-| Outline | 4:1 at 53% starting utilization, fixed at RTL freeze: 3,577.92 um by 895.86 um (die area 3,205,300 to 3,205,330 um2) | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2), fixed; 53.12% at the floorplan, 53.18% on the placed database | R14 (stages of R13) |
-| Size | about 43,000 cells (locked ceiling 64,000) | 53,156 cells after synthesis (sign-off's count; R11 53,094), 7,568 flip-flops; cell area 1,120,730 um2 after the flow | R14 sign-off |
-| Operand file | library scan flip-flops and multiplexers, beside the butterflies | 5,777 cells, 181,070 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.787 ns at slow, +5.368 ns at fast, hold +0.384 ns at fast, on sign-off's extraction; centroid 284 um from butterfly1 and 682 um from butterfly0 (R11: 226 um from butterfly0) | R14 |
-| Power | reported, workload run at typical | 107.1 mW (R11 99.6 mW) | R14 sign-off |
-| Static IR drop | 3% per rail | 0.24% (2.92 mV) on VDD, 0.19% (2.33 mV) on VSS | R14 sign-off |
-| DRC, LVS | clean | clean: the kit's decks without a marker in any of their nine rule sets (density rules not run, no fill drawn), LVS without a fault | R14 sign-off |
-| Scan | full scan, eight chains | 7,568 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 538 on ring_clk), shift simulation passes (4,052 cycles) | R14 |
-| Function | bench on RTL and netlists, bit-exact with the model | bench 16 of 16 items (with the tests of the mends), gate-level 24 of 24 on the synthesized and final netlists, equivalence and the RTL check pass | R14 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | R14 sign-off |
-| Coverage | 90% of lines and branches | sign-off's coverage check passed (3 of 3 items); 99.3% of lines and 98.4% of branches in CI of 4dd716b, the same RTL and bench | R14 sign-off, CI |
-| Hand-off views | models agree with the flat block | within +0.004 ns of the flat block's port slacks at every corner (tolerance 10 ps); committed LEF and models equal the run's | R14 |
+| Throughput (`block_cycles`) | at most 7,400 cycles per folded symbol | 6,533 (worst symbol of the workload run) | R15 bench `workload` |
+| Compute clock, setup | 7.142 ns at slow, 5% OCV, 3% uncertainty | met, WNS +0.048 ns on sign-off's extraction (butterfly0 peak tracking, `out0[5]` into `out_peak[5]`), after two clock ECO passes and three ECO rounds | R15 sign-off |
+| Hold | fast and slow corners, 50 ps uncertainty | met, worst +0.027 ns at fast (`scan_in[6]` into bank0's `write_data_pin[2]`) | R15 sign-off |
+| Clock skew at the flip-flops (our own) | at most 0.30 ns at slow | met, 0.292 ns on sign-off's extraction, 2.773 to 3.065 ns; R13 0.365 ns, R11 0.279 ns | R15, `scripts/check_targets.tcl` |
+| Clock slew | at most 150 ps at typical | sign-off's clocks check passed (16 of 16 items); its worst clock slew was not read out for this run | R15 sign-off |
+| SRAM clock advance (DR-7) | at least 0.8 ns slow, 0.35 ns fast | at least 1.03 ns at slow in our check (derated), and 0.45 ns at fast without derate, on sign-off's extraction (bank3 and code1, the latest) | R15 |
+| Port registers | `cir_tready` into registers only (RV-6) | 52 port registers and flags through at most 5 logic cells, +0.339 ns at slow beyond the 3.6 ns budget (R11 +0.228 ns) | R15 |
+| Outline | 4:1 at 53% starting utilization, fixed at RTL freeze: 3,577.92 um by 895.86 um (die area 3,205,300 to 3,205,330 um2) | die 3,577.92 x 895.86 um (3.99:1, 3,205,315 um2), fixed; 53.12% at the floorplan, 53.18% on the placed database | R15 |
+| Size | about 43,000 cells (locked ceiling 64,000) | 53,156 cells after synthesis (sign-off's count; R11 53,094), 7,568 flip-flops; cell area 1,120,730 um2 after the flow | R15 sign-off |
+| Operand file | library scan flip-flops and multiplexers, beside the butterflies | 5,777 cells, 181,070 um2 (storage, write selection, read multiplexers, clock gates, decode and buffers); read paths from the entries into the operand registers +2.787 ns at slow, +5.368 ns at fast, hold +0.384 ns at fast, on sign-off's extraction; centroid 284 um from butterfly1 and 682 um from butterfly0 (R11: 226 um from butterfly0) | R15 |
+| Power | reported, workload run at typical | 107.1 mW (R11 99.6 mW) | R15 sign-off |
+| Static IR drop | 3% per rail | 0.24% (2.92 mV) on VDD, 0.19% (2.33 mV) on VSS | R15 sign-off |
+| DRC, LVS | clean | clean: the kit's decks without a marker in any of their nine rule sets (density rules not run, no fill drawn), LVS without a fault | R15 sign-off |
+| Scan | full scan, eight chains | 7,568 flip-flops in eight chains (seven of 1,004 or 1,005 on clk, 538 on ring_clk), shift simulation passes (4,052 cycles) | R15 |
+| Function | bench on RTL and netlists, bit-exact with the model | bench 16 of 16 items (with the tests of the mends), gate-level 24 of 24 on the synthesized and final netlists, equivalence and the RTL check pass | R15 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | R15 sign-off |
+| Coverage | 90% of lines and branches | sign-off's coverage check passed (3 of 3 items); 99.3% of lines and 98.4% of branches in CI of 4dd716b, the same RTL and bench | R15 sign-off, CI |
+| Hand-off views | models agree with the flat block | within +0.004 ns of the flat block's port slacks at every corner (tolerance 10 ps); committed LEF and models equal the run's | R15 |
 
 ## Closed and open
 
-Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: one `make signoff` from a clean checkout ending in SIGNOFF PASS with every own check passing, and antenna areas on the abstract's pins. Since R11: the last symbol without `smp_last`, whole status snapshots through read frames and compute resets, and the fixed outline, each with a bench test that failed on the RTL before.
+Closed in 1.0: the operand file from the library's multiplexers beside the butterflies (design review RV-1 to RV-3), the README's claim (RV-4), the stream's port register (RV-6), setup and hold at every corner, the clock pin slew that the first release run failed on, the hand-off views with their comparison against flat timing, and the integration notes (`doc/integration.rst`). Closed in R10: the clock skew (RV-5). Closed in R11: one `make signoff` from a clean checkout ending in SIGNOFF PASS with every own check passing, and antenna areas on the abstract's pins. Closed in R15: the last symbol without `smp_last`, whole status snapshots through read frames and compute resets, each with a bench test that failed on the RTL before, and the fixed outline, signed off by one clean run.
 
 Open:
 
-- One `make signoff` from a clean checkout of a commit that holds R14's views has not been made (R14 is a development build; see above).
 - Clock skew is met with 8 ps to spare (0.292 ns). Two clock ECO passes lift early groups of flip-flops towards the latest; the tree before the ECO is 0.42 ns wide (R13), and the ECO does not move the late end.
 - Setup is met with 48 ps to spare at slow and hold with 27 ps at fast. The ECO rounds judge their repairs before the touched nets are routed again; R13's third round read +0.201 ns there and ended at -0.061 ns on sign-off's extraction.
 - DRC ran without the kit's density rules, since the block draws no metal fill; the chip top fills.
